@@ -1264,21 +1264,26 @@ accepted descriptor gives exactly one element. A case made for another
        a full set with eviction, released ways, the disabled slice, passed
        flags, all but five IDs held, a segment held until a release,
        duplicates back to back with all but five IDs held and ``dma_ready``
-       low, so that S6 gives lone elements IDs above 12
+       low, so that S6 gives lone elements IDs above 12, a retransmission
+       held in S3 while another way's release runs
    * - ``order``
      - PSH out of order, an overtaken short PSH segment, segments behind a
        flushed window, slides and far jumps, release timing, misaligned
-       segments, duplicates and runs at every slot, PSH above holes
+       segments, duplicates and runs at every slot, PSH above holes and far
+       above filled slots
    * - ``output``
      - two slices flushing at once, random ``dma_ready``, lone elements with
        ``dma_ready`` low for 1,000 cycles and the column and slice shares
-       afterwards, full windows under long back-pressure
+       afterwards, full windows under long back-pressure, the turns of
+       column 3 with ``dma_ready`` high one cycle in four, and one slice's
+       backlog of 64 beats drained at one beat per cycle
    * - ``timeout``
      - window reuse after a timeout and after a slide, one-tick timeouts with
        segments of expiring windows in flight
    * - ``core_reset``
      - ``rst_n`` alone in traffic, kept ring state, the first cycle after the
-       release, a second reset under back-pressure
+       release, a second reset under back-pressure, snapshots cut by ``rst_n``
+       6, 10 and 14 cycles after the request
    * - ``ring_reset``
      - ``ring_rst_n`` alone in traffic with a read in flight, an access in
        the first ring cycle after the release, the defaults afterwards
@@ -1289,6 +1294,37 @@ accepted descriptor gives exactly one element. A case made for another
    * - ``mixed``
      - six connections a slice, five of them in one set, with retransmissions,
        short and PSH segments, far jumps and FIN, under random ``dma_ready``
+
+Mutants that the bench does not catch
+-------------------------------------
+
+Sign-off's mutant check catches 28 of 30 drawn mutants and 19 of 20 in control
+logic at the slice, and 28 of 30 and 20 of 20 at the top. The survivors
+cannot be seen at any port within the specification, or only in a run far
+longer than the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no port shows it
+   * - the first stage of ``u_regs.u_sync_to_clk`` loses its reset (slice and
+       top)
+     - a request present when ``rst_n`` ends reaches ``clk`` one cycle
+       earlier. The specification fixes neither cycle, and in the slice the
+       credits wait for the 64-cycle flow-cache clear in both cases
+   * - bit 62 of the counter shadow held at 0 (slice)
+     - it is bit 30 of LONE, which needs 2^30 lone elements
+   * - ``bank1[s]`` held at 0 in the builder's bank compare (slice)
+     - with two banks, element 1 of a beat is never in element 0's bank, so
+       the compare is 0 in the design too. The mutant only delays element 1
+       of some beats by one cycle, and reads stay at two per cycle
+   * - the view patch of write-queue entry 3 (top)
+     - S1 takes a descriptor only when the write queue is empty and side
+       operations queue only while at most one entry waits, so a segment in
+       S2 never sees a fourth queued write. A probe over all ten runs saw at
+       most one
 
 Model checking
 --------------

@@ -49,6 +49,9 @@ OP_COUNTER_RANGE = 0x13
 OP_RING_BURST = 0x14
 OP_SHARE = 0x15
 OP_SIZING = 0x16
+OP_SNAPSHOT_CUT = 0x17
+OP_RATE = 0x18
+OP_TURNS = 0x19
 
 EXACT = 0
 ONCE = 1
@@ -57,6 +60,7 @@ AT_MOST_ONCE = 2
 DMA_READY = 0
 DMA_RANDOM = 1
 DMA_LOW = 2
+DMA_EVERY = 3
 
 RESET_CORE_ASSERT = 0
 RESET_CORE_RELEASE = 1
@@ -73,6 +77,9 @@ PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "common" / "lro_pkg.s
 NUM_WINDOWS = int(re.search(r"NUM_WINDOWS\s*=\s*(\d+)", PACKAGE.read_text())[1])
 # S3 holds every segment while fewer than five window IDs are free
 OPEN_WINDOWS = NUM_WINDOWS - 5
+# rst_n acts in the slices about seven cycles after the pin, a SNAP write to slice 0 executes about 18 cycles
+# after its header enters the ring, and its request reaches clk about six cycles later
+SNAPSHOT_CUT_DELAYS = (6, 10, 14)
 
 
 def find_conn(slice_index, set_index=None, taken=(), rng=None, avoid_sets=()):
@@ -208,6 +215,14 @@ class Case:
             self.exact_sets = set()
         if kind == RESET_RING_RELEASE:
             self.engine.reset_ring()
+
+    def snapshot_cut(self, slice_index, delay, hold=40):
+        """SNAP written, rst_n asserted delay cycles later; the copy holds SEGMENTS from before the reset, or 0."""
+        count = self.engine.slices[slice_index].counters["segments"]
+        self.op(OP_SNAPSHOT_CUT, 0, hold << 16 | delay, count << 32 | ring_hop(slice_index) << 24 | 0x10 << 16)
+        self.engine.reset_core()
+        self.loose_sets = set()
+        self.exact_sets = set()
 
     def conn(self, slice_index, set_index=None, klass=EXACT):
         """A new connection ID whose set is not used by the other class of traffic."""
@@ -537,6 +552,35 @@ def release_while_held(case, slice_index):
     return [opened, held, attached]
 
 
+def held_beside_release(case, slice_index):
+    # eleven windows open; in an empty set a first connection leaves an entry without a window in way 0, and a
+    # second one takes way 1 and completes at once, so the first one's retransmission waits in S3 while the
+    # release of way 1 executes, and still finds its own entry (lone, behind the expected sequence)
+    size = DEFAULT_CONFIG["size"]
+    rows = case.engine.slices[slice_index].sets
+    while True:
+        first = case.conn(slice_index)
+        if all(entry is None for entry in rows[set_of(first)]):
+            break
+    second = case.conn(slice_index, set_of(first))
+    used = {set_of(first): 4}
+    others = []
+    while len(others) < OPEN_WINDOWS:
+        conn = find_conn(slice_index, None, case.taken, case.rng)
+        row = rows[set_of(conn)]
+        if used.get(set_of(conn), 0) < 4 and all(entry is None or entry.window is None for entry in row):
+            used[set_of(conn)] = used.get(set_of(conn), 0) + 1
+            case.taken.add(conn)
+            others.append(conn)
+    base = case.rng.getrandbits(32)
+    bases = [case.rng.getrandbits(32) for _ in others]
+    closed_first = [("seg", first, base, size, FLAG_PSH)]
+    opened = [("seg", conn, bases[index], size, 0) for index, conn in enumerate(others)]
+    held = [("seg", second, case.rng.getrandbits(32), size, FLAG_PSH), ("seg", first, base, size, 0)]
+    closed = [("seg", conn, (bases[index] + size) & MASK32, size, FLAG_PSH) for index, conn in enumerate(others)]
+    return [closed_first, opened, held, closed]
+
+
 def duplicate_psh(case, slice_index):
     # a PSH segment for a filled slot goes out alone and sets no range end in the window word; S3 still moves
     # the limit, so the next segment slides
@@ -632,6 +676,7 @@ def case_flows(seed):
     case.expire()
     play(case, [release_while_held])
     case.expire()
+    play(case, [held_beside_release])
     spare_ids(case)
     case.expire()
     case.wait_output()
@@ -673,6 +718,17 @@ def behind_flushed(case, slice_index):
     full = (base + 8 * size) & MASK32
     return [segments(conn, base, size, [0, 2, 1, 0, 1], {2: FLAG_PSH}),
             segments(conn, full, size, [slot for slot in range(32) if slot != 7] + [7, 7, 3, 32, 33])]
+
+
+def psh_far_ahead(case, slice_index):
+    # a PSH segment above the highest filled slot leaves holes, far below it and right below it
+    size = DEFAULT_CONFIG["size"]
+    low, high = case.conn(slice_index), case.conn(slice_index)
+    bases = [case.rng.getrandbits(32) for _ in range(2)]
+    first = segments(low, bases[0], size, [0, 1, 2, 10], {10: FLAG_PSH})
+    first += segments(high, bases[1], size, list(range(26)) + [27], {27: FLAG_PSH})
+    second = segments(low, bases[0], size, range(3, 10)) + segments(high, bases[1], size, [26])
+    return [first, second]
 
 
 def slide_cases(case, slice_index):
@@ -726,13 +782,35 @@ def runs_and_duplicates(case, slice_index):
 def case_order(seed):
     case = Case("order", seed)
     base_setup(case)
-    play(case, [psh_order, overtaken_psh, behind_flushed, slide_cases, release_timing, misaligned_open,
-                runs_and_duplicates, psh_with_holes, duplicate_psh])
+    play(case, [psh_order, psh_far_ahead, overtaken_psh, behind_flushed, slide_cases, release_timing,
+                misaligned_open, runs_and_duplicates, psh_with_holes, duplicate_psh])
     case.expire()
     case.wait_output()
     for slice_index in range(SLICES):
         case.slice_counters(slice_index)
     return case
+
+
+def column_turns(owner, aggregates):
+    """Runs of (slice, beats) that the column grant gives two backlogged slices, from a balance of 0.
+
+    At each aggregate end the column goes to the waiting slice when the owner has nothing left or the waiting
+    slice has had no more beats than the owner.
+    """
+    queues = {slice_index: list(sizes) for slice_index, sizes in aggregates.items()}
+    sent = dict.fromkeys(queues, 0)
+    runs = []
+    while any(queues.values()):
+        other = next(one for one in queues if one != owner)
+        if queues[other] and (not queues[owner] or sent[other] <= sent[owner]):
+            owner = other
+        beats = queues[owner].pop(0)
+        sent[owner] += beats
+        if runs and runs[-1][0] == owner:
+            runs[-1][1] += beats
+        else:
+            runs.append([owner, beats])
+    return runs
 
 
 def case_output(seed):
@@ -748,6 +826,42 @@ def case_output(seed):
             for which, conn in enumerate(conns):
                 case.seg(conn, (seqs[which] + index * size) & MASK32, size)
         case.idle(100, settle=True)
+
+    # column 3 with ready low: five lone elements of slice 3 fill the column buffer and the output register
+    # with its skid entry, while slice 7 forfeits, so the balance is 0 when both slices have their windows
+    # queued. Ready then rises one cycle in four, so no grant is in flight at an aggregate end, and the column
+    # passes where the waiting slice has had no more beats than the owner.
+    case.dma(DMA_LOW, 400)
+    case.dma(DMA_EVERY, 4)
+    filler = case.conn(3)
+    for index in range(5):
+        case.seg(filler, 0x1000 * index, 100 + index)
+    south = [case.conn(7) for _ in range(2)]
+    north = [case.conn(3) for _ in range(6)]
+    for conn in south:
+        base = rng.getrandbits(32)
+        for index in range(32):
+            case.seg(conn, (base + index * size) & MASK32, size)
+    for conn in north:
+        base = rng.getrandbits(32)
+        for index in range(8):
+            case.seg(conn, (base + index * size) & MASK32, size, FLAG_PSH if index == 7 else 0)
+    runs = [[3, 5]] + column_turns(3, {7: [16] * len(south), 3: [4] * len(north)})
+    case.op(OP_TURNS, 0, len(runs), sum((slice_index << 12 | beats) << (16 * index)
+                                        for index, (slice_index, beats) in enumerate(runs)))
+    case.idle(700, settle=True)
+    case.wait_output()
+    case.dma(DMA_READY)
+
+    # one slice's backlog of full windows leaves at one beat per cycle once ready returns
+    case.dma(DMA_LOW, 400)
+    conn = case.conn(1)
+    base = rng.getrandbits(32)
+    for index in range(128):
+        case.seg(conn, (base + index * size) & MASK32, size)
+    case.op(OP_RATE, 0, 64)
+    case.idle(400, settle=True)
+    case.wait_output()
 
     # every slice filling a window at once under random ready
     case.dma(DMA_RANDOM, 50)
@@ -900,6 +1014,20 @@ def case_core_reset(seed):
             seqs[conn] = (seqs[conn] + size) & MASK32
     case.expire()
     case.wait_output()
+
+    # snapshots cut by rst_n at points across the request's crossing to clk; the snapshot before each one
+    # holds a count that the counter no longer has, so a copy that skips the clk side shows
+    conn = case.conn(0)
+    seq = rng.getrandbits(32)
+    for delay in SNAPSHOT_CUT_DELAYS:
+        for part in range(2):
+            for step in range(4):
+                case.seg(conn, seq, size, FLAG_PSH if step == 3 else 0)
+                seq = (seq + size) & MASK32
+            case.wait_output()
+            if part == 0:
+                case.op(OP_SNAPSHOT, 0, 0, ring_hop(0) << 24)
+        case.snapshot_cut(0, delay)
     return case
 
 

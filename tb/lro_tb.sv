@@ -32,6 +32,9 @@ module lro_tb;
   localparam logic [7:0] OP_RING_BURST = 8'h14;
   localparam logic [7:0] OP_SHARE = 8'h15;
   localparam logic [7:0] OP_SIZING = 8'h16;
+  localparam logic [7:0] OP_SNAPSHOT_CUT = 8'h17;
+  localparam logic [7:0] OP_RATE = 8'h18;
+  localparam logic [7:0] OP_TURNS = 8'h19;
 
   localparam logic [7:0] CLASS_EXACT = 8'd0;
   localparam logic [7:0] CLASS_ONCE = 8'd1;
@@ -132,6 +135,19 @@ module lro_tb;
   int share_tolerance;
   int share_window;
   int share_count [NUM_SLICES];
+
+  // beats per cycle from a backlog
+  bit rate_armed;
+  int rate_left;
+  int rate_beats;
+  longint rate_start;
+
+  // order of the slices of one column, as runs of beats
+  bit turns_armed;
+  int turns_count;
+  int turns_run;
+  int turns_left;
+  logic [127:0] turns;
 
   // dma_ready pattern
   int dma_mode;
@@ -364,6 +380,46 @@ module lro_tb;
     end
   endtask
 
+  task automatic count_rate();
+    if (!rate_armed) begin
+      return;
+    end
+    if (rate_left == rate_beats) begin
+      rate_start = cycle;
+    end
+    rate_left--;
+    if (rate_left == 0) begin
+      rate_armed = 1'b0;
+      $display("backlog of %0d beats sent in %0d cycles", rate_beats, cycle - rate_start + 1);
+      if (cycle - rate_start + 1 > longint'(rate_beats)) begin
+        fail($sformatf("backlog of %0d beats took %0d cycles", rate_beats, cycle - rate_start + 1));
+      end
+    end
+  endtask
+
+  task automatic count_turns(input logic [15:0] conn);
+    logic [15:0] run;
+    if (!turns_armed) begin
+      return;
+    end
+    run = turns[16 * turns_run +: 16];
+    if (32'(slice_of(conn)) != 32'(run[15:12])) begin
+      fail($sformatf("beat %0d of run %0d came from slice %0d, the column grant owes it to slice %0d",
+                     int'(run[11:0]) - turns_left, turns_run, slice_of(conn), run[15:12]));
+      turns_armed = 1'b0;
+      return;
+    end
+    turns_left--;
+    if (turns_left == 0) begin
+      turns_run++;
+      if (turns_run == turns_count) begin
+        turns_armed = 1'b0;
+      end else begin
+        turns_left = int'(turns[16 * turns_run +: 12]);
+      end
+    end
+  endtask
+
   // output side, counts and reset checks
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -386,6 +442,8 @@ module lro_tb;
       if (rst_n && dma_valid && dma_ready) begin
         check_beat(dma_data);
         count_share(dma_data[15:0]);
+        count_rate();
+        count_turns(dma_data[15:0]);
       end
     end
     beat_held = rst_n && dma_valid && !dma_ready;
@@ -428,6 +486,8 @@ module lro_tb;
       dma_low_left = dma_low_left - 1;
     end else if (dma_mode == 1) begin
       dma_ready = (next_random() % 100) < 32'(dma_percent);
+    end else if (dma_mode == 3) begin
+      dma_ready = (cycle % longint'(dma_percent)) == 0;
     end else begin
       dma_ready = 1'b1;
     end
@@ -512,8 +572,12 @@ module lro_tb;
   endtask
 
   task automatic snapshot(input logic [4:0] hop);
-    logic [15:0] busy;
     ring_write(hop, 8'h0F, 16'h0001);
+    snapshot_wait(hop);
+  endtask
+
+  task automatic snapshot_wait(input logic [4:0] hop);
+    logic [15:0] busy;
     for (int poll = 0; poll < 50; poll++) begin
       ring_read(hop, 8'h0F, busy);
       if (!busy[0]) begin
@@ -521,6 +585,40 @@ module lro_tb;
       end
     end
     fail($sformatf("snapshot at hop %0d stays busy", hop));
+  endtask
+
+  // rst_n falls while the snapshot request crosses to clk, so the copy is taken before or after the reset
+  task automatic snapshot_cut(input logic [4:0] hop, input int delay, input int hold, input logic [7:0] address,
+                              input logic [31:0] held);
+    logic [31:0] packet;
+    logic [31:0] value;
+    bit got;
+    if (ring_packets.size() != 0) begin
+      fail($sformatf("unexpected ring packet %h", ring_packets[0]));
+      ring_packets.delete();
+    end
+    fork
+      ring_send({1'b1, 2'd0, hop, 8'h0F}, 16'h0001);
+      begin
+        @(negedge ring_clk);
+        repeat (delay) @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+      end
+    join
+    ring_receive(packet, got, 200);
+    if (!got || packet != {1'b1, 2'd2, 5'd0, 8'h0F, 16'h0001}) begin
+      fail($sformatf("snapshot write cut by rst_n answered %h (got %0d)", packet, got));
+    end
+    repeat (hold) @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    snapshot_wait(hop);
+    read_counter(hop, address, value);
+    if (value != 32'd0 && value != held) begin
+      fail($sformatf("snapshot cut by rst_n %0d cycles after SNAP at hop %0d: counter %h is %0d, expected 0 or %0d",
+                     delay, hop, address, value, held));
+    end
   endtask
 
   task automatic read_counter(input logic [4:0] hop, input logic [7:0] address, output logic [31:0] value);
@@ -752,6 +850,10 @@ module lro_tb;
         stop_offer();
         snapshot(data[28:24]);
       end
+      OP_SNAPSHOT_CUT: begin
+        stop_offer();
+        snapshot_cut(data[28:24], int'(arg[15:0]), int'(arg[31:16]), data[23:16], data[63:32]);
+      end
       OP_COUNTER_RANGE: begin
         stop_offer();
         snapshot(data[28:24]);
@@ -795,6 +897,18 @@ module lro_tb;
         for (int slice = 0; slice < NUM_SLICES; slice++) begin
           share_count[slice] = 0;
         end
+      end
+      OP_TURNS: begin
+        turns_armed = 1'b1;
+        turns_count = int'(arg);
+        turns_run = 0;
+        turns = data;
+        turns_left = int'(data[11:0]);
+      end
+      OP_RATE: begin
+        rate_armed = 1'b1;
+        rate_beats = int'(arg);
+        rate_left = int'(arg);
       end
       OP_SIZING: begin
         if (arg != 48'(NUM_WINDOWS)) begin
@@ -899,6 +1013,9 @@ module lro_tb;
     if (missing != 0) begin
       fail($sformatf("%0d accepted descriptors did not give exactly one element", missing));
     end
+    if (turns_armed || rate_armed) begin
+      fail("the run ended before the beats of a turn or rate check had been seen");
+    end
     for (int stream = 0; stream < stream_count; stream++) begin
       if (stream_next[stream] != stream_end[stream]) begin
         fail($sformatf("connection %h: %0d expected elements not seen, next %h", index_table[stream][63:48],
@@ -971,6 +1088,15 @@ module lro_tb;
     share_high = 0;
     share_tolerance = 0;
     share_window = 0;
+    rate_armed = 1'b0;
+    rate_left = 0;
+    rate_beats = 0;
+    rate_start = 0;
+    turns_armed = 1'b0;
+    turns_count = 0;
+    turns_run = 0;
+    turns_left = 0;
+    turns = 128'd0;
     begin
       int seed;
       if ($value$plusargs("seed=%d", seed)) begin
