@@ -30,6 +30,11 @@ SLICE_EARLY_VIEWS := $(foreach corner,$(CORNERS),build/lro_slice/abstract/eco/lr
 SLICE_VIEWS := $(foreach corner,$(CORNERS) typical,build/lro_slice/abstract/lro_slice_$(corner).lib)
 lro_top_EARLY := VIEW_DIR=$(abspath build/lro_slice/abstract/eco)
 
+# The top's detailed route held 45 markers after its eighth and ninth rounds,
+# at up to 25 minutes a round, so it stops after ten rounds with the markers
+# in its report.
+lro_top_ROUTE := ROUTE_END_ITER=10
+
 # stages of one level; a stage reruns when its script or its input changed
 define physical_level
 $(1)_NETLIST ?= build/$(1)/synth.v
@@ -58,9 +63,9 @@ build/$(1)/grt.odb: build/$(1)/eco.odb flow/lib/grt.tcl
 	$$(call run_stage,$(1),grt,$$($(1)_EARLY))
 
 build/$(1)/route.odb: build/$(1)/grt.odb flow/lib/route.tcl
-	$$(call run_stage,$(1),route,$$($(1)_EARLY))
+	$$(call run_stage,$(1),route,$$($(1)_EARLY) $$($(1)_ROUTE))
 
-build/$(1)/final.odb: build/$(1)/route.odb flow/lib/final.tcl
+build/$(1)/final.odb: build/$(1)/route.odb flow/lib/final.tcl flow/lib/legalize.tcl flow/$(1)/scan_inputs.tcl
 	$$(call run_stage,$(1),final)
 
 build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb

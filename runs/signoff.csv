@@ -12,6 +12,7 @@ lro_slice,exceptions,13
 lro_slice,hold_slack_ns,-0.046345
 lro_slice,max_delays_ns,1.25
 lro_slice,period_ns,1.25
+lro_slice,power_mw,28.2368
 lro_slice,setup_slack_ns,0.065407
 lro_slice,synth_cells,28839
 lro_slice,timed_endpoints,32626

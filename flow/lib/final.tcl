@@ -5,6 +5,42 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 define_process_corner -ext_model_index 0 X
+source $flow_dir/lib/legalize.tcl
+
+# repair settings on the routed database
+set port_buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+set clock_sink_slew_ps 80
+set clock_upsizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Instances that bear the name of a net. Synthesis names an output register
+# after its port (agg_data[0]), and a SPEF node of that net (agg_data[0]:12) then
+# reads as a pin of the instance, so the timer loses the net's parasitics.
+# The instances take the suffix _reg before the bracket.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  # the database escapes brackets (agg_data\[0\]) in instance and inner net
+  # names, but not in port nets
+  if {[$block findNet $name] eq "NULL" && [$block findNet [string map {\\ {}} $name]] eq "NULL"} {
+    continue
+  }
+  if {[regexp {^(.*?)(\\?\[[0-9]+\\?\])$} $name -> base index]} {
+    set new "${base}_reg$index"
+  } else {
+    set new "${name}_reg"
+  }
+  if {[$block findInst $new] ne "NULL" || [$block findNet $new] ne "NULL"
+      || [$block findNet [string map {\\ {}} $new]] ne "NULL"} {
+    utl::error FLW 72 "cannot rename $name: $new is taken"
+  }
+  $inst rename $new
+  incr renamed
+}
+utl::info FLW 73 "$renamed instances renamed apart from nets of the same name"
+
+# The shift mode's hold budgets of the scan inputs, so that the repair below
+# times the paths from them; the functional SDC leaves them unconstrained.
+source $flow_dir/$level/scan_inputs.tcl
 
 # Extraction drops the router's patches, so the database and the DEF are
 # written before it, and the repair decision rests on global-route parasitics.
@@ -12,16 +48,90 @@ estimate_parasitics -global_routing
 report_stage route
 
 # repair on the routed database
-# It runs only where global-route parasitics leave negative slack. Unchanged cells
-# stay in place, and only the nets of new and resized cells are routed again.
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-  source $flow_dir/lib/legalize.tcl
+# Off unless REPAIR_ON_ROUTE is 1. On the routed slice, 30 hold buffers and one
+# clock driver left 763 router markers after the first incremental round and
+# 701 at 70% of the second, at 35 minutes a round, so the repair is not used.
+if {[env_or REPAIR_ON_ROUTE 0]} {
+  # Timing is repaired where global-route parasitics leave negative slack, scan
+  # inputs get a buffer at the port, and clock leaves whose sinks see a slow slew
+  # get a stronger driver. Unchanged cells stay in place, and only the nets of
+  # new and resized cells are routed again. Nothing is timed between the first
+  # edit and the end of the incremental route: the estimator then stops (EST-0104).
+  set setup_miss [expr {[sta::worst_slack -max] < 0}]
+  set hold_miss [expr {[sta::worst_slack -min] < 0}]
+
+  # clock leaf drivers
+  # Slew at the slow corner above clock_sink_slew_ps stands for a slew above the
+  # specification's bound at the typical corner, which the flow does not load.
+  set upsizes {}
+  foreach driver [get_cells -quiet clkbuf_*] {
+    set out [get_pins -of_objects $driver -filter "direction == output"]
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= $clock_sink_slew_ps} {
+      continue
+    }
+    set name [get_full_name $driver]
+    set master [get_property [get_lib_cells -of_objects $driver] name]
+    set index [lsearch $clock_upsizes $master]
+    if {$index < 0 || $index == [llength $clock_upsizes] - 1} {
+      utl::warn FLW 75 "$name ($master) has a sink slew of $worst ps and no larger cell"
+      continue
+    }
+    set bigger [lindex $clock_upsizes [expr {$index + 1}]]
+    lappend upsizes $name $bigger
+    utl::info FLW 76 "$name $master -> $bigger for a sink slew of [format %.1f $worst] ps"
+  }
+
   set before [instance_masters]
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -max_passes 10
-  repair_timing -hold -hold_margin $hold_margin
+  if {$setup_miss} {
+    repair_timing -setup -repair_tns 100 -max_passes 10
+  }
+  if {$hold_miss} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  foreach {name bigger} $upsizes {
+    replace_cell $name [lindex [get_lib_cells */$bigger] 0]
+  }
+
+  # scan input buffers
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match {scan_in\[*} $name]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      lappend loads [[[$iterm getInst] getMaster] getName]
+    }
+    if {[llength $loads] == 1 && [string match BUF* [lindex $loads 0]]} {
+      continue
+    }
+    # insert_buffer stops in the detailed placer here, so the buffer is made by
+    # the timer's netlist commands, which keep the parasitics in step
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    incr port_buffers
+    set buffer scan_in_buffer_$port_buffers
+    make_instance $buffer $port_buffer_cell
+    set port_net [get_nets $name]
+    set buffered [make_net scan_in_buffered_$port_buffers]
+    foreach pin [get_pins -of_objects $port_net] {
+      disconnect_pin $port_net $pin
+      connect_pin $buffered $pin
+    }
+    connect_pin $port_net $buffer/A
+    connect_pin $buffered $buffer/Y
+    set inst [$block findInst $buffer]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 74 "$port_buffers scan inputs buffered"
+
   set changed [legalize_changed $before]
-  utl::info FLW 70 "[llength $changed] cells added or resized on the routed database"
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -31,9 +141,16 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $level_dir/reports/final_drc.rpt -droute_end_iter 64 -verbose 1
-  if {![design_is_routed]} {
-    utl::error FLW 71 "design has unrouted nets after the repair"
+  estimate_parasitics -global_routing
+  set changed [llength $changed]
+  utl::info FLW 70 "$changed cells added or resized on the routed database"
+
+  if {$changed} {
+    report_stage repair
+    detailed_route -output_drc $level_dir/reports/final_drc.rpt -droute_end_iter 64 -verbose 1
+    if {![design_is_routed]} {
+      utl::error FLW 71 "design has unrouted nets after the repair"
+    }
   }
 }
 
