@@ -88,6 +88,16 @@ at the corner given; a dash is a figure that the run did not reach.
      - slice clean (routing, drc, lvs)
      - 5,682 / 4,198
      - r08_first_full_pass.rst
+   * - R09
+     - 8e7bf49, b31cac8
+     - slice fill stage again and whole sign-off; top detailed route stopped at 45 markers after 3 h 50 min
+     - +65.4 / -
+     - 0 / -
+     - slice -46.3 in ``shift`` at SS (12 scan inputs), unchanged
+     - none at either level
+     - slice clean (routing, drc, lvs); top 45 router markers, not written out
+     - 5,682 / -
+     - r09_port_names_and_top_route.rst
 
 The bench runs of the same commit (``signoff run ... --only lock,design,bench,coverage``)
 passed at both levels, with ``bench_accept_pct`` 100 and line and branch coverage
@@ -96,5 +106,6 @@ above 90%.
 R05 (``r05_own_checks.rst``) records the project's own checks failing once on bad
 inputs.
 
-``runs/signoff.csv`` holds the slice's main figures of R08 and is written by
+``runs/signoff.csv`` holds the slice's main figures of R08, with ``power_mw`` of
+R09, and is written by
 ``signoff run signoff/lro_slice.toml --record``, not by hand.

@@ -15,15 +15,18 @@ The picture is the routed slice of run R08, without its supply nets.
 ## Status
 
 The design is not signed off. The RTL is frozen (see below). The slice has
-been taken through the whole flow to GDS and through a whole `signoff run`,
-with its layout, deck and timing checks run again after a fix to the fill
-stage. Its routing, DRC, LVS, equivalence, crossings and gate-level bench pass.
-Hold of the scan inputs in shift mode, the parasitics of the output port nets
-(which also stop the power and IR checks), clock slew at the typical corner and
-the RTL proof are open, each with its row in `signoff/pending`. The top has
-been placed, stitched, clocked, repaired and globally routed on views of the
-repaired slice, and its detailed routing had not finished, so the top has no
-GDS, no whole sign-off run, no flat timing and no IR result yet.
+been taken through the whole flow to GDS and through a whole `signoff run`
+(R09). Its routing, DRC, LVS, equivalence, crossings, gate-level bench,
+parasitics and power checks pass. Hold of the scan inputs in shift mode, their
+port buffers, clock slew at the typical corner at one leaf net, the slice's
+static IR drop (1.92% against its share of 0.6%) and the RTL proof are open,
+each with its row in `signoff/pending`. The RTL proof fails only because
+synthesis renames, merges and removes registers; a synthesis change that
+passes it is described in R09 but is not yet in the flow. The top has been
+placed, stitched, clocked, repaired and globally routed on views of the
+repaired slice. Its detailed route stalled at 45 markers and was started again
+with a cap of ten rounds, so the top has no GDS, no whole sign-off run, no
+flat timing and no IR result yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,12 +41,12 @@ GDS, no whole sign-off run, no flat timing and no IR result yet.
 | cells | about 24,000 a slice, 15,000 at the top | 28,839 a slice and 16,885 at the top at synthesis | R08 |
 | SRAMs | 56 at 32 windows | 40 at 16 windows | R01 |
 | scan | chains of one domain, at most 1,000 flops | slice 11 x 664 and 345; top 7 x 905 or 906 and 178; slice flush passes on the routed netlist | R08 |
-| static IR drop at 1.25 x peak | at most 3% per rail | not measured: sign-off's power check could not read the slice's extracted parasitics | R08 |
-| sign-off | SIGNOFF PASS at both levels | slice: FAIL, with rtl, parasitics, power, ir, slack, electrical and clocks open and listed in `signoff/pending`; top: not run whole; CI: lock, design, bench, coverage and mutants pass at both levels | R08, CI |
+| static IR drop at 1.25 x peak | at most 3% per rail | not measured at 1.25 x: the project's analysis needs the top's power table; sign-off's slice check at the workload power gives 1.92% (VDD) and 1.79% (VSS) against the slice's share of 0.6% | R09 |
+| sign-off | SIGNOFF PASS at both levels | slice: FAIL, on two pending rows that the run showed stale (parasitics, power) and the unrecorded power figure, all three since put right, with rtl, ir, slack, electrical and clocks open and listed in `signoff/pending`; top: not run whole; CI: lock, design, bench, coverage and mutants pass at both levels | R09, CI |
 
-Figures are from the runs of R08 (commits 25592fb, 5dc4ada and 64e754d, with
-the slice's fill stage of the landing commit), and the sign-off row also from
-the CI run of the landing commit. The window count was set to 16 by the plan's
+Figures are from the runs of R08 (commits 25592fb, 5dc4ada and 64e754d) and
+R09 (the slice's fill stage and sign-off of commit b31cac8, with the bench of
+8e7bf49), and the sign-off row also from the CI run of the landing commit. The window count was set to 16 by the plan's
 rule (the value that comes nearest 24,000 cells a slice), which makes the slice
 20% larger than the estimate and gives 40 SRAMs rather than 56;
 `runs/r01_window_count.rst` has the trial.
