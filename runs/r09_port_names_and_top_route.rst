@@ -69,11 +69,14 @@ layout otherwise that of R08:
 ``power_mw`` was recorded into ``runs/signoff.csv`` by a run of the power
 check alone with ``--record``.
 
-The slice's own drop is three times its share of the budget. The macros
-take 79% of the slice's power, and the worst point lies on the window-state
-macro at the east edge. The grid around the macros has not yet been
-examined. A denser grid there needs a new grid stage and therefore a new
-placement and route.
+The slice's own drop is three times its share of the budget, and it is
+local. In sign-off's voltage map (``ir/VDD.voltage.csv``) the window-state
+macro ``u_tracker.u_merge.g_macro[0].u_regfile.u_macro`` drops 13.4 mV,
+while no other point of the slice drops more than 3.1 mV. The macro takes
+4.43 mW in 6.08 x 16.8 um at the east edge, and its eleven M4 supply rails a
+net meet the core grid's M5 straps (5.376 um pitch) at one strap pair. The
+macro grid therefore needs M5 straps of its own over that macro, which
+needs a new grid stage and so a new placement and route.
 
 Repair on the routed database
 =============================
