@@ -78,6 +78,33 @@ net meet the core grid's M5 straps (5.376 um pitch) at one strap pair. The
 macro grid therefore needs M5 straps of its own over that macro, which
 needs a new grid stage and so a new placement and route.
 
+A trial outside the flow built the grid stage again with a macro grid for
+the window-state macro alone (M5 straps 0.12 um wide at a 1.344 um pitch,
+joined to its M4 rails and to the M6 straps) and placed the slice on it.
+OpenROAD's own grid analysis, with the flow's slow-corner power at its
+default activity (24.8 mW), was run on both placed databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+     - worst point
+   * - as built
+     - 1.62% (11.4 mV)
+     - 1.51%
+     - the window-state macro
+   * - with the macro's own straps
+     - 0.86% (6.0 mV)
+     - 0.75%
+     - standard cells at (79.4, 27.0)
+
+This is not sign-off's figure, which rests on the workload's activity at TT
+and read at most 3.1 mV away from the macro. It shows that the macro's feed
+is the cause, and that the fix moves the worst point into the standard-cell
+area.
+
 Repair on the routed database
 =============================
 
