@@ -834,7 +834,8 @@ Power grid and bumps
 --------------------
 
 The slice grid has M1 and M2 rails, M5 and M6 straps, macro grids on M4 and
-M5, and power pins on M6. The top adds M7 straps that land on the slice M6
+M5, and power pins on M6. The window-state macro, which draws about a sixth of
+the slice's power in 100 um2, has M5 straps of its own at a 1.344 um pitch. The top adds M7 straps that land on the slice M6
 pins, and M8 and M9 power straps. The bumps form a VDD and VSS checkerboard at
 50 um pitch over the whole top, with 16 um pads modelled as feed points on the
 M9 straps of their own net. Each slice sits at a different offset to the bump

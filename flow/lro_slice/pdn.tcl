@@ -21,10 +21,19 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # macros
-# The core's M5 straps run over every macro and take its M4 supply pins.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+# The core's M5 straps run over the SRAMs and take their M4 supply pins.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $flow_cache_master $bank_master] \
   -orient {R0 R180 MX MY} -halo {0 0 0 0}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# The window-state macro draws 4.4 mW in 6 x 17 um, and one core strap pair
+# across it left a 13 mV drop at the macro, so it gets M5 straps of its own.
+define_pdn_grid -name window_state -voltage_domains CORE -macro -cells $window_state_master \
+  -orient {R0 R180 MX MY} -halo {0 0 0 0}
+add_pdn_stripe -grid window_state -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch 1.344 -offset $m5_strap_offset
+add_pdn_connect -grid window_state -layers {M4 M5}
+add_pdn_connect -grid window_state -layers {M5 M6}
 
 pdngen
 
