@@ -103,7 +103,8 @@ default activity (24.8 mW), was run on both placed databases:
 This is not sign-off's figure, which rests on the workload's activity at TT
 and read at most 3.1 mV away from the macro. It shows that the macro's feed
 is the cause, and that the fix moves the worst point into the standard-cell
-area.
+area. That grid was then taken into the slice's grid stage, where it has
+not yet been through routing or sign-off.
 
 Repair on the routed database
 =============================

@@ -19,7 +19,9 @@ been taken through the whole flow to GDS and through a whole `signoff run`
 (R09). Its routing, DRC, LVS, equivalence, crossings, gate-level bench,
 parasitics and power checks pass. Hold of the scan inputs in shift mode, their
 port buffers, clock slew at the typical corner at one leaf net, the slice's
-static IR drop (1.92% against its share of 0.6%) and the RTL proof are open,
+static IR drop (1.92% against its share of 0.6%, all at the window-state
+macro, whose own M5 straps are now in the grid stage but not yet routed) and
+the RTL proof are open,
 each with its row in `signoff/pending`. The RTL proof fails only because
 synthesis renames, merges and removes registers; a synthesis change that
 passes it is described in R09 but is not yet in the flow. The top has been
@@ -46,7 +48,8 @@ flat timing and no IR result yet.
 
 Figures are from the runs of R08 (commits 25592fb, 5dc4ada and 64e754d) and
 R09 (the slice's fill stage and sign-off of commit b31cac8, with the bench of
-8e7bf49), and the sign-off row also from the CI run of the landing commit. The window count was set to 16 by the plan's
+8e7bf49), and the sign-off row also from the CI run of the landing commit.
+The slice's grid stage of b6e124c is newer than every routed result. The window count was set to 16 by the plan's
 rule (the value that comes nearest 24,000 cells a slice), which makes the slice
 20% larger than the estimate and gives 40 SRAMs rather than 56;
 `runs/r01_window_count.rst` has the trial.
