@@ -97,13 +97,25 @@ early-top: build/lro_top/synth.v
 model:
 	model/murphi/run.sh
 
-# every level to GDS and the whole sign-off, then the project's own checks and the views, outside CI
-signoff: signoff-runs own-checks views
+# every level to GDS and the whole sign-off, then the project's own checks and the views, outside CI;
+# SIGNOFF_FLAGS=--record makes it the recording pass. With make -j2 the slice's sign-off runs
+# while the top is built; the own checks read sign-off's outputs, so they come after it.
+SIGNOFF_FLAGS ?=
+signoff:
+	$(MAKE) signoff-runs
+	$(MAKE) own-checks
+	$(MAKE) views
 
-signoff-runs: build/lro_slice/final.gds build/lro_top/final.gds $(SLICE_VIEWS)
+signoff-runs: signoff-lro_slice signoff-lro_top
+
+signoff-lock:
 	signoff lock
-	signoff run signoff/lro_slice.toml -j $(THREADS)
-	signoff run signoff/lro_top.toml -j $(THREADS)
+
+signoff-lro_slice: build/lro_slice/final.gds $(SLICE_VIEWS) | signoff-lock
+	signoff run signoff/lro_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-lro_top: build/lro_top/final.gds | signoff-lock
+	signoff run signoff/lro_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # scan flush, four-state reset, latency, flat timing, IR per slice position, measurements
 # and the top's floorplan check, which needs the routed slice's views and so stays out of CI
@@ -118,4 +130,4 @@ own-ir:
 	$(MAKE) ir IR_SLICE_POWER=build/signoff/lro_slice/power/instances.tsv \
 	  IR_TOP_POWER=build/signoff/lro_top/power/instances.tsv
 
-.PHONY: signoff-runs own-checks latency own-ir
+.PHONY: signoff-runs signoff-lock signoff-lro_slice signoff-lro_top own-checks latency own-ir

@@ -134,6 +134,66 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_
 foreach {iterm tap} $slice_pins {
   $iterm connect $tap
 }
+
+# ring clock taps
+# The tree builder hangs the slices' ring_clk pins on its leaves, four pins a
+# leaf across two columns: in R11 one leaf drove slices 2, 3, 6 and 7 over
+# about 150 um of wire, and the pins of slices 3 and 7 saw 187 ps of slew at
+# FF, against 21 to 28 ps at the clk pins, which hang on taps at the spine.
+# Inside a slice the ring_clk port feeds the launching and capturing branches
+# apart, so flat timing read that slew and wire there and found hold 8 ps
+# worse than the slice alone (-3.6 ps at FF). Each column's ring_clk pins take
+# a tap of their own at the spine between them, fed from the leaf that fed
+# them, with a repeater every ring_repeater_step um of the way.
+set ring_pins {}
+foreach inst $slices {
+  set iterm [$inst findITerm ring_clk]
+  lassign [$iterm getAvgXY] - x y
+  set x [microns $x]
+  set nearest 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $column_x $column]) < abs($x - [lindex $column_x $nearest])} {
+      set nearest $column
+    }
+  }
+  dict lappend ring_pins [list $nearest [[$iterm getNet] getName]] $iterm
+}
+set ring_taps 0
+dict for {key pins} $ring_pins {
+  lassign $key column feed_name
+  set feed [$block findNet $feed_name]
+  set driver [$feed getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 66 "ring clock net $feed_name has no driver"
+  }
+  lassign [$driver getAvgXY] - dx dy
+  set dx [microns $dx]
+  set dy [microns $dy]
+  set tx 0.0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] - x y
+    set tx [expr {$tx + [microns $x] / [llength $pins]}]
+  }
+  set ty $trunk_y
+  set repeaters [expr {int((abs($tx - $dx) + abs($ty - $dy)) / $ring_repeater_step)}]
+  set net $feed
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    set net [add_clock_buffer clock_ring_repeater_${column}_$index $net \
+      [expr {$dx + ($tx - $dx) * $fraction}] [expr {$dy + ($ty - $dy) * $fraction}]]
+  }
+  set tap [add_clock_buffer clock_ring_tap_$column $net $tx $ty]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  utl::info FLW 67 [format "ring_clk column %d: tap at %.1f um, %d repeaters from %s, %d pins" \
+    $column $tx $repeaters [[$driver getInst] getName] [llength $pins]]
+  incr ring_taps
+}
+if {$ring_taps == 0} {
+  utl::error FLW 68 "no slice ring_clk pin found"
+}
 detailed_placement
 estimate_parasitics -placement
 

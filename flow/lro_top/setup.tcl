@@ -41,6 +41,10 @@ set bump_pitch 50.0
 set bump_pad 16.0
 set bump_map $flow_dir/lro_top/bump_map.csv
 
+# clock tree: the longest step between repeaters from a ring_clk leaf to a
+# column's ring tap at the spine
+set ring_repeater_step 60.0
+
 # routing
 # M6 runs only through the spine, where its power straps already take about
 # 15% of the tracks, so global routing derates it less than the other layers.
