@@ -5,8 +5,11 @@ file mkdir $out_dir
 # OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1,
 # so in shift mode the registers behind a gate would have no clock and drop
 # out of the mean arrival. The kit's SEQ views are read from copies without
-# the condition of that falling arc, as flat timing reads them.
-set liberty_dir $build_root/views/work/liberty
+# the condition of that falling arc, as flat timing reads them. Each session
+# writes its own copies: under make -j2 the sessions of one level's two modes
+# wrote the same files at once, and one of them read a half-written copy
+# (STA-0164, R12's closing pass).
+set liberty_dir $build_root/views/work/liberty/${level}_[file rootname [file tail $sdc_file]]
 file mkdir $liberty_dir
 set view_corners {slow typical fast}
 source $platform_dir/liberty_suppressions.tcl
