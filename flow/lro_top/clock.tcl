@@ -93,17 +93,23 @@ proc group_tap {group} {
   return [dict get $::group_taps $group]
 }
 
-# sinks to their group of the nearest column; slices hang on the taps after the build
-set slice_pins {}
-foreach iterm $sinks {
+# the column whose middle lies nearest a pin
+proc nearest_column {iterm} {
   lassign [$iterm getAvgXY] - x y
   set x [microns $x]
   set nearest 0
   for {set column 1} {$column < 4} {incr column} {
-    if {abs($x - [lindex $column_x $column]) < abs($x - [lindex $column_x $nearest])} {
+    if {abs($x - [lindex $::column_x $column]) < abs($x - [lindex $::column_x $nearest])} {
       set nearest $column
     }
   }
+  return $nearest
+}
+
+# sinks to their group of the nearest column; slices hang on the taps after the build
+set slice_pins {}
+foreach iterm $sinks {
+  set nearest [nearest_column $iterm]
   set master [[$iterm getInst] getMaster]
   if {[$master isBlock]} {
     lappend slice_pins $iterm [lindex $taps $nearest]
@@ -148,14 +154,7 @@ foreach {iterm tap} $slice_pins {
 set ring_pins {}
 foreach inst $slices {
   set iterm [$inst findITerm ring_clk]
-  lassign [$iterm getAvgXY] - x y
-  set x [microns $x]
-  set nearest 0
-  for {set column 1} {$column < 4} {incr column} {
-    if {abs($x - [lindex $column_x $column]) < abs($x - [lindex $column_x $nearest])} {
-      set nearest $column
-    }
-  }
+  set nearest [nearest_column $iterm]
   dict lappend ring_pins [list $nearest [[$iterm getNet] getName]] $iterm
 }
 set ring_taps 0
