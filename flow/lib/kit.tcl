@@ -11,7 +11,7 @@ foreach vt $vts {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 
-# corners: slow is SS 0.63 V 100 C, fast is FF 0.77 V 25 C
+# corners: slow is SS 0.63 V 100 C, fast is FF 0.77 V 0 C (the Liberty views declare both)
 set corners {slow fast}
 set corner_process {slow SS typical TT fast FF}
 
