@@ -315,3 +315,24 @@ not been run is marked as such.
      - The bench switches assertions off at time zero and on after 20 clock
        edges of reset, with no logic added to the RTL.
      - ``gatesim`` at the top (R11), 20 of 20 runs
+   * - R30
+     - The tree builder hung the slices' ``ring_clk`` pins on its leaves, four
+       pins a leaf across two columns, and the pins of slices 3 and 7 saw
+       187 ps of slew at FF over about 150 um of wire. Inside a slice the
+       port feeds the launching and capturing branches of the ring clock
+       apart, so flat timing read hold there 8 ps worse than the slice alone
+       and missed it by 3.6 ps at FF (``shadow_q[136]`` to ``ring_out_reg[7]``).
+     - medium
+     - Each column's ``ring_clk`` pins hang on a tap of their own at the spine
+       between them, as the ``clk`` pins do, fed from their leaf with a
+       repeater every 60 um.
+     - R12, ``make flat-timing``
+   * - R31
+     - The hand-off views' constraint sessions wrote their copies of the
+       kit's sequential Liberty views into one shared folder, so under
+       ``make -j2`` two sessions wrote the same file at once and one read it
+       half-written (``STA-0164``), which stopped ``make signoff`` after both
+       levels had passed.
+     - low
+     - Each session writes its copies into a folder of its own.
+     - R12, ``make -j2 views``

@@ -10,14 +10,17 @@ core clock ``clk`` runs at 1.25 ns and the register-ring clock ``ring_clk`` at
 5.0 ns. Signals leave the block only at its west and east edges, and its
 supply comes from a VDD and VSS bump array over its whole area.
 
-The top's layout and measured figures in this document come from the first
-pass of run R11, recorded in ``runs/r11_closure.rst`` ("R11 Closure of the top
-on the routed slice", section "First pass"). The slice was not rebuilt in R11,
-so its figures are those of run R10, recorded in
+The layout of release 1.0 is that of run R12, recorded in
+``runs/r12_release.rst`` ("R12 Ring clock taps, flat timing met, closing
+pass"). R12 rebuilt the slice of run R10 with identical databases, so the
+slice's figures are R10's, recorded in
 ``runs/r10_register_keeping_synthesis.rst`` ("R10 Synthesis that keeps every
-register, second pass", section "Slice"). The floorplan, the pins, the supply
-grid and the bump array are unchanged since R10. Every measured figure names
-its run. Periods and port budgets are those of the constraints in
+register, second pass", section "Slice"). R12's top has the floorplan,
+placement and scan chains of run R11 (``runs/r11_closure.rst``, "R11 Closure
+of the top on the routed slice") and differs from it from the clock tree on,
+so tables of placement, pins and chains name R11 and hold for R12. The
+floorplan, the pins, the supply grid and the bump array are unchanged since
+R10. Every measured figure names its run. Periods and port budgets are those of the constraints in
 ``constraints/``, and the bump array is that of ``flow/lro_top/bump_map.csv``.
 The ports, data formats and handshakes are given in doc/interface.rst
 ("Chipata-LRO interface", section "Ports"), and the reasons behind the
@@ -34,7 +37,9 @@ its source and its SHA-256 digest. The sessions' logs go to
 ``build/views/work/``, which is no view. The build root is chosen with
 ``VIEWS_BUILD`` (``build`` by default). The target stops when an input is
 missing, when the slice's views are older than the database they describe, or
-when a session fails.
+when a session fails. The views of release 1.0 were written from the
+databases of R12's closing pass; their manifest, with each file's digest, is
+in ``runs/r12/views_manifest.txt``.
 
 .. list-table:: Views of one level (``LEVEL`` is ``lro_top`` or ``lro_slice``)
    :header-rows: 1
@@ -373,13 +378,11 @@ the slice's own drop to the top's drop at each slice position. The SRAMs are
 taken at fixed figures (2.0 mW for each 64 x 256 and 256 x 64 macro, 0.8 mW
 for the 32 x 46 macro), so every figure below is an estimate.
 
-The table holds the figures of the first pass of R11. They differ from those
-of R10 (``runs/r10/own_ir.txt``) in the third decimal only, and the worst
-figure of each rail is the same in per cent. For the release the table is
-refreshed from the release run's ``build/ir/ir_positions.csv``, and this
-paragraph then names that run.
+The table holds the figures of R12's closing pass (``runs/r12/own_checks.txt``).
+They differ from those of R10 and R11 in the third decimal only, and the
+worst figure of each rail is the same in per cent.
 
-.. list-table:: Static IR drop at 1.25 times peak power, supply 0.7 V, limit 21.00 mV (3%) a rail (R11, first pass, estimate)
+.. list-table:: Static IR drop at 1.25 times peak power, supply 0.7 V, limit 21.00 mV (3%) a rail (R12, estimate)
    :header-rows: 1
    :widths: 24 10 14 14 14 12 12
 
@@ -392,9 +395,9 @@ paragraph then names that run.
      - status
    * - ``g_slice[0].u_slice``
      - VDD
-     - 6.248
+     - 6.249
      - 2.420
-     - 8.668
+     - 8.669
      - 1.238%
      - pass
    * - ``g_slice[1].u_slice``
@@ -448,9 +451,9 @@ paragraph then names that run.
      - pass
    * - ``g_slice[0].u_slice``
      - VSS
-     - 5.859
+     - 5.860
      - 2.345
-     - 8.204
+     - 8.205
      - 1.172%
      - pass
    * - ``g_slice[1].u_slice``
@@ -462,10 +465,10 @@ paragraph then names that run.
      - pass
    * - ``g_slice[2].u_slice``
      - VSS
-     - 4.581
+     - 4.582
      - 2.345
-     - 6.926
-     - 0.989%
+     - 6.927
+     - 0.990%
      - pass
    * - ``g_slice[3].u_slice``
      - VSS
@@ -483,9 +486,9 @@ paragraph then names that run.
      - pass
    * - ``g_slice[5].u_slice``
      - VSS
-     - 4.307
+     - 4.308
      - 2.345
-     - 6.652
+     - 6.653
      - 0.950%
      - pass
    * - ``g_slice[6].u_slice``
@@ -497,22 +500,22 @@ paragraph then names that run.
      - pass
    * - ``g_slice[7].u_slice``
      - VSS
-     - 5.615
+     - 5.616
      - 2.345
-     - 7.960
+     - 7.961
      - 1.137%
      - pass
 
 The worst slice on VDD is ``g_slice[7].u_slice`` at 8.710 mV (1.244%), and on
-VSS ``g_slice[0].u_slice`` at 8.204 mV (1.172%). In the first pass of R11 the
-analysis drew 18.461 mW in each slice and 4.881 mW in the top's own cells,
+VSS ``g_slice[0].u_slice`` at 8.205 mV (1.172%). In R12 the
+analysis drew 18.461 mW in each slice and 4.903 mW in the top's own cells,
 both at 1.25 times. Sign-off's power for the slice in R10, which takes the
 SRAMs' power from their Liberty views, is 28.33 mW at TT, against 14.77 mW a
 slice in this analysis before the factor of 1.25. The method takes each slice
 as one node at the top, so the drop at its far pins is optimistic.
 
-Sign-off's own IR check passed at both levels. At the top, in the first pass
-of R11, it found 1.456% on VDD and 1.274% on VSS from the bumps to the slice
+Sign-off's own IR check passed at both levels. At the top, in R12 as in
+R11, it found 1.456% on VDD and 1.274% on VSS from the bumps to the slice
 pins, against the 1.8% share. At the slice, in R10, it found 0.507% on VDD and
 0.500% on VSS, against the 0.6% share.
 
@@ -525,9 +528,14 @@ the top's tree is balanced against the routed slice's own insertion delay, so
 that the spine registers that talk to a slice see its tap plus that delay.
 Each tap feeds two groups, the column's registers and its clock gates, and
 each group sits behind a delay chain of its own that is sized to the column's
-target. In the first pass of R11 the register groups' chains have 4, 6, 6 and
+target. In R12, as in R11, the register groups' chains have 4, 6, 6 and
 6 stages in columns 0 to 3, and the clock-gate groups' chains 2 stages each.
-``ring_clk`` has a small tree of its own at each level. Clock gates are ASAP7
+``ring_clk`` has a small tree of its own at each level. At the top, the two
+slices of a column take ``ring_clk`` from a tap of their own at the spine
+between their pins, as they take ``clk``, fed from a leaf of the top's
+``ring_clk`` tree with a repeater every 60 um (since R12). The slices'
+``ring_clk`` pins then see 15 to 17 ps of slew at FF, and their ``clk`` pins
+21 to 28 ps. Clock gates are ASAP7
 ICG cells whose test enable is ``scan_en``.
 
 .. list-table:: Clocks at the top pins
@@ -550,7 +558,7 @@ ICG cells whose test enable is ``scan_en``.
 Every clock and mode has 40 ps of setup and 10 ps of hold uncertainty, and
 cells and nets are derated by 5% early and late.
 
-.. list-table:: Mean insertion delay and skew over the register clock pins (``make measure``, top R11 first pass, slice R10)
+.. list-table:: Mean insertion delay and skew over the register clock pins (``make measure``, top R12, slice R10 and R12)
    :header-rows: 1
    :widths: 16 16 12 14 20 22
 
@@ -564,26 +572,26 @@ cells and nets are derated by 5% early and late.
      - ``clk``
      - SS
      - 6,339
-     - 582.9
-     - 47.1
+     - 592.5
+     - 46.3
    * - top
      - ``clk``
      - FF
      - 6,339
-     - 362.6
-     - 30.2
+     - 371.4
+     - 37.9
    * - top
      - ``ring_clk``
      - SS
      - 180
-     - 398.2
-     - 54.6
+     - 384.4
+     - 73.7
    * - top
      - ``ring_clk``
      - FF
      - 180
-     - 257.1
-     - 3.2
+     - 243.8
+     - 21.9
    * - slice
      - ``clk``
      - SS
@@ -613,7 +621,7 @@ The top's figures leave out the slices' own registers. Sign-off checks the
 skew of the top's port registers about the mean arrival of their clock, and
 the clock slew at TT.
 
-.. list-table:: Clock checks of the top's sign-off (R11, first pass)
+.. list-table:: Clock checks of the top's sign-off (R12)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -623,15 +631,15 @@ the clock slew at TT.
      - bound
    * - port skew, ``clk``, 512 port registers
      - SS
-     - 28.7 ps
+     - 21.0 ps
      - 62.5 ps
    * - port skew, ``ring_clk``, 17 port registers
      - SS
-     - 38.3 ps
+     - 51.9 ps
      - 250 ps
    * - clock slew, 6,519 clock pins
      - TT
-     - 56.1 ps
+     - 59.8 ps
      - 60 ps
 
 Resets
@@ -693,7 +701,7 @@ arrives at the register nearest the mean arrival of that clock inside the top
 (OpenSTA's ``-reference_pin``, set by ``at_mean_arrival``). The top's insertion
 delay is therefore not part of the budget, and the DPU's registers at the
 other end of a port are taken to be clocked in step with the top's mean
-arrival (``clk`` 582.9 ps at SS and 362.6 ps at FF in the first pass of R11).
+arrival (``clk`` 592.5 ps at SS and 371.4 ps at FF in R12).
 The constraints assume a BUFx4_ASAP7_75t_R driving every input and 10 fF on
 every output.
 
@@ -841,8 +849,8 @@ slice netlist linked in Icarus. It drives both clocks from one 10 ns clock
 with ``scan_en`` and ``test_mode`` at 1 and both resets high, shifts a random
 stream 64 bits longer than the longest chain through every chain, and compares
 each ``scan_out`` with its chain's length and parity. All 104 chains passed in
-the first pass of R11, as they did in R10 in 970 shift cycles. The slice's own
-run passed its 12 chains in R10.
+970 shift cycles in R12, as in R10 and R11. The slice's own run passed its 12
+chains in 734 shift cycles in R12, as in R10.
 
 Register ring
 =============
@@ -860,43 +868,34 @@ kinds in section "Registers" (subsections "Slice node", "Top node",
 Open items
 ==========
 
-Both levels pass their whole sign-off runs: the slice in R10, with a release
-run of the same slice in R11, and the top in R11 after one driver of its last
-slew pin was swapped to its SLVT twin. The design is not signed off, since
-``signoff/pending`` still lists one row of the project's own checks:
+Both levels pass their whole sign-off runs and their release runs in R12's
+closing pass, ``signoff/pending`` is empty, and the project's own checks
+pass, so the design is signed off (release 1.0). The results of R12 are
+these:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - row
-     - concerns
-   * - ``flat-timing``
-     - hold at FF of the top with every slice netlist, 3.6 ps short on
-       ``ring_clk`` scan hops inside slices 3 and 7, which the slice's next
-       build must cover
-
-The other results of R11 are these:
-
-.. list-table:: Results of R11 (the top's from its second pass)
+.. list-table:: Results of R12
    :header-rows: 1
    :widths: 32 68
 
    * - check
      - result
-   * - sign-off, whole run of the top
-     - SIGNOFF PASS, 30 checks passed
+   * - sign-off, whole runs
+     - slice SIGNOFF PASS, 28 checks passed; top SIGNOFF PASS, 30 checks
+       passed
+   * - sign-off, release runs
+     - slice SIGNOFF PASS, 29 checks passed; top SIGNOFF PASS, 31 checks
+       passed
    * - sign-off, setup at SS
-     - +95.5 ps
+     - slice +4.1 ps, top +82.1 ps
    * - sign-off, hold at SS, TT and FF
-     - +9.7, +13.3 and +6.7 ps
+     - top +23.0, +14.8 and +7.2 ps; slice +16.1, +6.5 and +0.4 ps
    * - sign-off, port skew at SS and clock slew at TT
-     - 29.8 ps against 62.5 ps, 58.4 ps against 60 ps
+     - top 21.0 ps against 62.5 ps, 59.8 ps against 60 ps
    * - sign-off, gate-level bench
-     - 20 of 20 runs pass, ten on the synthesized and ten on the final top
+     - 20 of 20 runs pass at each level
    * - ``make flat-timing``
-     - setup met at SS with +4.1 ps on a path inside a slice, hold met at SS
-       with +8.4 ps and 3.6 ps short at FF
+     - setup met at SS with +4.1 ps on a path inside a slice, hold met with
+       +17.3 ps at SS and +1.1 ps at FF
    * - ``make fourstate-lro_top`` and ``make scan-flush-lro_top``
      - pass, 104 chains
    * - ``make latency``
@@ -904,6 +903,10 @@ The other results of R11 are these:
        pass
    * - ``make model``
      - the window protocol, pipeline safety and pipeline liveness models pass
+
+Margins are thin in three places: the slice's setup (+4.1 ps), flat hold at
+FF inside the slices (+1.1 ps) and the top's clock slew at TT (59.8 ps
+against 60 ps).
 
 The following are not checked by any recorded run, or hold only as stated.
 
@@ -914,8 +917,8 @@ The following are not checked by any recorded run, or hold only as stated.
   enable is low. The macro models do so, and the hard macros must too
   (specification, section "Flow cache").
 * The kit has no antenna rules, so antennas are not checked.
-* Sign-off runs DRC on a sample of windows, 36 of 150 at the slice in R10 and
-  272 of 1,357 at the top in the first pass of R11.
+* Sign-off runs DRC on a sample of windows, 36 of 150 at the slice and 272
+  of 1,357 at the top (R12, as in R10 and R11).
 * The slice's RTL proof left 121 of 24,437 compare points to random
   simulation (R10).
 * The IR figures rest on the SRAMs' fixed power figures and sign-off's power

@@ -131,6 +131,18 @@ at the corner given; a dash is a figure that the run did not reach.
      - top clean (routing, drc, lvs)
      - 5,708 / 4,738
      - r11_closure.rst
+   * - R12
+     - 22faf1f
+     - top's ``ring_clk`` pins on taps; closing pass from a clean checkout
+       (both levels from synthesis, whole sign-off with ``--record``, own
+       checks, views, models); release runs; SIGNOFF PASS at both levels
+     - +4.1 / +82.1
+     - 0 / 0
+     - slice +0.4 at FF; top +7.2 at FF; flat +1.1 at FF
+     - none
+     - both clean (routing, drc, lvs)
+     - 5,708 / 4,748
+     - r12_release.rst
 
 The bench runs of the same commit (``signoff run ... --only lock,design,bench,coverage``)
 passed at both levels, with ``bench_accept_pct`` 100 and line and branch coverage
@@ -139,5 +151,5 @@ above 90%.
 R05 (``r05_own_checks.rst``) records the project's own checks failing once on bad
 inputs.
 
-``runs/signoff.csv`` holds the main figures of the slice of R10 and the top of R11's second pass, and is
+``runs/signoff.csv`` holds the main figures of both levels of R12's closing pass, and is
 written by ``signoff run signoff/NAME.toml --record``, not by hand.

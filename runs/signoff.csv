@@ -22,16 +22,16 @@ lro_top,bench_cycles,18466
 lro_top,bench_latency_cycles,25
 lro_top,bench_offer_cycles,4096
 lro_top,bench_stream_stall_cycles,32
-lro_top,cell_area_um2,4738.4
+lro_top,cell_area_um2,4747.66
 lro_top,core_area_um2,127796
 lro_top,die_area_um2,131276
 lro_top,excepted_endpoints,902
 lro_top,exceptions,21
-lro_top,hold_slack_ns,0.006675
+lro_top,hold_slack_ns,0.007241
 lro_top,max_delays_ns,1.25
 lro_top,period_ns,1.25
-lro_top,power_mw,230.546
-lro_top,setup_slack_ns,0.095488
+lro_top,power_mw,230.558
+lro_top,setup_slack_ns,0.08206
 lro_top,synth_cells,16862
 lro_top,timed_endpoints,29110
-lro_top,wire_length_um,418778
+lro_top,wire_length_um,418725

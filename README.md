@@ -8,51 +8,73 @@ two per 256-bit beat. It is implemented in ASAP7 at 800 MHz on two levels, `lro_
 and eight copies of the hardened `lro_slice`, each slice with its own flow cache,
 window-state macro and slot banks.
 
-![Routed slice: macro row along the north edge, logic band below, ports on the south edge](runs/images/r10_lro_slice_routed.png)
+![Routed top of run R12: eight slices in two rows along the spine, supply nets left out](runs/images/r12_lro_top_routed.png)
 
-The picture is the routed slice of run R10, without its supply nets. The routed
-top of R11 (`runs/images/r11_lro_top_routed.png`) holds eight of them in two
-rows along its spine.
+The picture is the routed top of run R12 without its supply nets: eight
+slices in two rows of four, with the dispatch spine and the merge chain
+between them. The routed slice is in `runs/images/r10_lro_slice_routed.png`
+(run R10, which R12 rebuilt with identical databases).
 
-## Status
+## Release 1.0
 
-Both levels pass their whole sign-off runs and their release runs
-(`--release`): the slice of R10 and the top of R11 end in SIGNOFF PASS. The design is
-still not signed off, because the project's own flat timing of the top with
-all slice netlists misses hold by 3.6 ps at FF inside two slices, on
-ring-clock scan hops that the slice alone holds with 0.4 ps to spare (the
-`flat-timing` row of `signoff/pending`). It needs the slice's next build with
-more hold margin, so release 1.0 is not cut. The RTL is frozen (see below).
-The top was rebuilt in R11 on the routed slice's views, with its clock groups
-balanced apart, an ECO on the routed top judged on extracted parasitics, and
-one driver swapped to its SLVT twin for the last slew pin.
+Release 1.0 is the layout of run R12, built from commit 22faf1f by one
+`make -j2 signoff model THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout
+with an empty build folder (`runs/r12_release.rst`). Both levels end in
+SIGNOFF PASS in that whole run and in a release run (`--release`), the
+project's own checks pass, the models pass, and `signoff/pending` is empty,
+so the design is signed off. The pass's last step, the hand-off views,
+stopped on a race between two of its sessions under `make -j2`; commit
+191d95c mended it, and `make views` then wrote all 23 views from the pass's
+databases. The pass rebuilt R10's slice, and the top of an earlier build of
+the same commit, with identical databases, netlists and DEF (the GDS and SPEF
+files differ only in their time stamps), and sign-off's record check compares
+each new whole run with `runs/signoff.csv`. R12 moved the slices' `ring_clk` pins onto
+taps at the spine, which cured the last flat timing miss of R11 (hold 3.6 ps
+short at FF inside two slices, now +1.1 ps). What stays open is listed under
+"Open" below; none of it is a sign-off row.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns with 5% OCV and 40 ps uncertainty | slice +4.1 ps (R10); top +95.5 ps on the routed slice's views; flat +4.1 ps | R11 |
-| hold, 10 ps uncertainty | no violation | slice +0.4 ps at FF (R10); top +6.7 ps at FF, +9.7 ps at SS; flat +8.4 ps at SS, -3.6 ps at FF inside two slices | R11 |
-| port skew at SS | at most 62.5 ps (`clk`) | slice 31.4 ps (R10); top 29.8 ps | R11 |
-| clock slew at TT | at most 60 ps | slice 44.7 ps (R10); top 58.4 ps | R11 |
-| slew | at most 320 ps | slice 305.5 ps (R10); top 296.9 ps at SS | R11 |
-| ring clock | 5.0 ns | met at both levels | R11 |
-| input acceptance in the workload run | at least 95% of offered cycles | 100.00% | sign-off bench |
-| latency from slice input to bitmap | at most 7 cycles | 6 cycles for each of 17 segments (`make latency`) | R11 |
-| slice utilization | 56% of the scan-inserted netlist | 55.92% at the floorplan (outline 142.128 x 94.770 um); 64.77% routed, with the tree and about 5,800 hold buffers | R10 |
-| SLVT share of cells | at most 32% | slice 14.4% at synthesis, 8.37% routed (R10); top 18.9% at synthesis, 11.48% routed | R11 |
-| channels between slices | at most 10 um | 4.32 um | R11 |
-| cells | about 24,000 a slice, 15,000 at the top | 28,953 a slice and 16,862 at the top at synthesis | R10 |
-| SRAMs | 56 at 32 windows | 40 at 16 windows | R01 |
-| scan | chains of one domain, at most 1,000 flops | slice 11 chains of 669 or 670 flops and one of 345; top 104 chains in all with the slices'; flush passes on both routed netlists | R11 |
-| static IR drop at 1.25 x peak | at most 3% per rail | 1.244% (VDD, `g_slice[7]`) and 1.172% (VSS, `g_slice[0]`) at the worst slice position, slice and top grids together (an estimate, own check); sign-off 1.456% and 1.274% from the bumps to the slice pins against its 1.8% share, 0.507% inside the slice against 0.6% (R10) | R11 |
-| sign-off | SIGNOFF PASS at both levels | slice: PASS (whole and release run, R10 layout); top: PASS (whole and release run) | R11 |
+| target | specification | measured (R12) |
+|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns with 5% OCV and 40 ps uncertainty | slice +4.1 ps; top +82.1 ps; flat, top with all slice netlists, +4.1 ps |
+| hold, 10 ps uncertainty | no violation | slice +0.4 ps at FF; top +7.2 ps at FF, +14.8 ps at TT, +23.0 ps at SS; flat +1.1 ps at FF, +17.3 ps at SS |
+| port skew at SS | at most 62.5 ps (`clk`) | slice 31.4 ps; top 21.0 ps |
+| clock slew at TT | at most 60 ps | slice 44.7 ps; top 59.8 ps |
+| slew | at most 320 ps | slice 305.5 ps; top 291.1 ps at SS |
+| ring clock | 5.0 ns | met at both levels and flat |
+| input acceptance in the workload run | at least 95% of offered cycles | 100.00% |
+| latency from slice input to bitmap | at most 7 cycles | 6 cycles for each of 17 segments (`make latency`) |
+| slice utilization | 56% of the scan-inserted netlist | 55.92% at the floorplan (outline 142.128 x 94.770 um); 64.77% routed, with the tree and about 5,800 hold buffers |
+| SLVT share of cells | at most 32% | slice 14.4% at synthesis, 8.37% routed; top 18.9% at synthesis, 11.45% routed |
+| channels between slices | at most 10 um | 4.32 um |
+| cells | about 24,000 a slice, 15,000 at the top | 28,953 a slice and 16,862 at the top at synthesis |
+| SRAMs | 56 at 32 windows | 40 at 16 windows (R01) |
+| scan | chains of one domain, at most 1,000 flops | slice 11 chains of 669 or 670 flops and one of 345; top 104 chains in all with the slices'; flush passes on both routed netlists |
+| static IR drop at 1.25 x peak | at most 3% per rail | 1.244% (VDD, `g_slice[7]`) and 1.172% (VSS, `g_slice[0]`) at the worst slice position, slice and top grids together (an estimate, own check); sign-off 1.456% and 1.274% from the bumps to the slice pins against its 1.8% share, 0.507% inside the slice against 0.6% |
+| sign-off | SIGNOFF PASS at both levels | slice: PASS, 28 checks in the whole run, 29 in the release run; top: PASS, 30 checks in the whole run, 31 in the release run |
 
-The slice's figures are from R10 (flow of commit 838d803, stages of e9f3149),
-which R11 did not rebuild. The top's are from R11's second pass with its
-driver swap, built with the flow of commit 7c20787 and signed off with the
-configuration of the commit that records R11. The window count was set to 16 by the plan's rule (the
-value that comes nearest 24,000 cells a slice), which makes the slice 20%
-larger than the estimate and gives 40 SRAMs rather than 56;
-`runs/r01_window_count.rst` has the trial.
+### Open
+
+- The window count is 16, set by the plan's rule (the value that comes
+  nearest 24,000 cells a slice), which makes the slice 20% larger than the
+  estimate and gives 40 SRAMs rather than 56; `runs/r01_window_count.rst` has
+  the trial.
+- Margins are thin in places: the slice's setup (+4.1 ps), flat hold at FF
+  inside the slices (+1.1 ps) and the top's clock slew at TT (59.8 ps against
+  60 ps).
+- The slice's scan chains are ordered by location before the tree, not along
+  its leaves, and scan hops take 4,880 of its 5,804 hold buffers.
+- The slice's abstract (LEF) draws its obstruction up to 94.793 um, past its
+  94.770 um outline.
+- Extraction inside an OpenROAD session rewrites the wires of the database in
+  that session, so the flow extracts only in sessions that save nothing, and
+  the routed ECO of the top routes every net again (43 minutes in R12).
+- What sign-off and the own checks do not cover is listed in
+  doc/integration.rst, section "Open items".
+
+Commits after 22faf1f change no layout: 191d95c mends the views step,
+39757fa moves a repeated loop of the top's clock stage into a procedure (the
+stage, run again on the same inputs, writes the same database), and e47062a
+corrects a comment of the kit file on the fast corner's temperature.
 
 ## RTL freeze
 
@@ -80,7 +102,7 @@ and four-state runs need Icarus Verilog (Debian package `iverilog`).
 | `make place` | floorplan, power grid and placement of both levels; the top's needs the routed slice's views |
 | `make route-<level>`, `make final-<level>`, `make gds-<level>` | detailed routing, fill and the final database, and the merged GDS of one level |
 | `make model` | the Murphi models of the window protocol and the slice pipeline (outside CI, about six minutes) |
-| `make signoff` | every level to GDS, the whole sign-off of both levels, the project's own checks and the hand-off views (outside CI, several hours) |
+| `make signoff` | every level to GDS, the whole sign-off of both levels, then the project's own checks and the hand-off views (outside CI); `make -j2 signoff model THREADS=8 SIGNOFF_FLAGS=--record` on an empty build folder is the closing pass, which records the figures in `runs/signoff.csv` (3.5 hours on eight threads in R12) |
 | `make views` | hand-off views of both levels from their final databases into `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump picture), with a manifest in `build/views/README.txt` |
 | `make own-checks` | scan flush and four-state reset (Icarus), latency, flat timing, IR per slice position and measurements, on the routed levels, and the top's floorplan check, which needs the routed slice's views and so is not in CI |
 
