@@ -114,7 +114,9 @@ signoff-lock:
 signoff-lro_slice: build/lro_slice/final.gds $(SLICE_VIEWS) | signoff-lock
 	signoff run signoff/lro_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-lro_top: build/lro_top/final.gds | signoff-lock
+# The top's levels check asks for the slice's own judgement of its GDS, which a
+# slice run that is still going has not yet written.
+signoff-lro_top: build/lro_top/final.gds | signoff-lock signoff-lro_slice
 	signoff run signoff/lro_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # scan flush, four-state reset, latency, flat timing, IR per slice position, measurements
