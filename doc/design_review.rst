@@ -336,3 +336,11 @@ not been run is marked as such.
      - low
      - Each session writes its copies into a folder of its own.
      - R12, ``make -j2 views``
+   * - R32
+     - ``make -j2 signoff`` started the top's sign-off beside the slice's once
+       both GDS files stood. The slice run empties its folder first, so the
+       top's ``levels`` check found no judgement of the slice's GDS and
+       failed.
+     - low
+     - The top's sign-off waits for the slice's.
+     - R12, rerun of ``make -j2 signoff`` on the closing pass's build

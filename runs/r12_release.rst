@@ -266,6 +266,22 @@ the same inputs in a scratch build folder, wrote a database with the same
 checksum as the closing pass's. Commit 191d95c changed only the views step,
 and the next commit only a comment of the kit file.
 
+Rerun of ``make signoff`` at the release commit
+===============================================
+
+``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran again at commit
+443403c on the closing pass's build folder, with the stage outputs touched in
+stage order so that no stage was rebuilt. The slice's whole run ended in
+``SIGNOFF PASS lro_slice: 28 passed``. The top's started beside it, since both
+GDS files stood, and failed its ``levels`` check ("no run of its own has judged
+this GDS"): the slice run had emptied its folder and not yet judged its GDS
+again. Commit ee19ffc makes the top's sign-off wait for the slice's (design
+review R32). The top's whole run alone then (``signoff run
+signoff/lro_top.toml -j 13 --record``) ended in ``SIGNOFF PASS lro_top: 30
+passed``, and ``runs/signoff.csv`` did not change. The own checks and views
+of this rerun were not run to the end: a touched Liberty stamp made the slice
+stale, and the rebuild that started was stopped.
+
 Not done in this run
 ====================
 

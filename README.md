@@ -74,7 +74,10 @@ short at FF inside two slices, now +1.1 ps). What stays open is listed under
 Commits after 22faf1f change no layout: 191d95c mends the views step,
 39757fa moves a repeated loop of the top's clock stage into a procedure (the
 stage, run again on the same inputs, writes the same database), and e47062a
-corrects a comment of the kit file on the fast corner's temperature.
+corrects a comment of the kit file on the fast corner's temperature. A rerun
+of `make -j2 signoff` on the pass's build showed the top's sign-off starting
+before the slice's had judged its GDS again; ee19ffc orders them, and the
+top's whole run then passed again (`runs/r12_release.rst`).
 
 ## RTL freeze
 
