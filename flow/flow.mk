@@ -66,13 +66,14 @@ build/$(1)/pdn.odb: build/$(1)/floorplan.odb flow/$(1)/pdn.tcl $(3)
 build/$(1)/place.odb: build/$(1)/pdn.odb flow/lib/place.tcl
 	$$(call run_stage,$(1),place)
 
-build/$(1)/stitch.odb: build/$(1)/place.odb flow/lib/stitch.tcl
-	$$(call run_stage,$(1),stitch)
-
-build/$(1)/cts.odb: build/$(1)/stitch.odb flow/$(1)/clock.tcl flow/lib/edits.tcl
+build/$(1)/cts.odb: build/$(1)/place.odb flow/$(1)/clock.tcl flow/lib/edits.tcl
 	$$(call run_stage,$(1),clock)
 
-build/$(1)/eco.odb: build/$(1)/cts.odb flow/$(1)/eco.tcl flow/lib/edits.tcl flow/$(1)/scan_inputs.tcl
+# chains are stitched along the leaves of the built tree
+build/$(1)/stitch.odb: build/$(1)/cts.odb flow/lib/stitch.tcl
+	$$(call run_stage,$(1),stitch)
+
+build/$(1)/eco.odb: build/$(1)/stitch.odb flow/$(1)/eco.tcl flow/lib/edits.tcl flow/$(1)/scan_inputs.tcl
 	$$(call run_stage,$(1),eco)
 
 build/$(1)/grt.odb: build/$(1)/eco.odb flow/lib/grt.tcl flow/$(1)/scan_inputs.tcl

@@ -34,7 +34,9 @@ if {[info exists max_transition_ps]} {
 }
 set margin [expr {[info exists repair_margin_pct] ? $repair_margin_pct : 10}]
 repair_design -slew_margin $margin -cap_margin $margin
-repair_timing -setup -repair_tns 100 -max_passes 10
+# Setup is repaired to 10 ps in hand: the slice lost 6.5 ps of setup from
+# global route to sign-off in R12.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # new and resized cells only are legalized, then their nets routed again

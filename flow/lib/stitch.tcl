@@ -1,4 +1,6 @@
-load_design $level_dir/place.odb
+set ::clock_tree_built 1
+load_design $level_dir/cts.odb
+estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # own chains by clock, in port order
@@ -83,11 +85,105 @@ foreach inst [$block getInsts] {
   dict set second_stage $inst $found
 }
 
+# clock arrival of every scan flop at the fast corner, where hold is tightest
+set flop_latency {}
+foreach clock [lsort -unique $chain_clocks] {
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict for {pin times} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    dict set flop_latency $inst [expr {[dict get $times fast] * 1e12}]
+  }
+}
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+}
+
+# units and child clock nets on one clock net, each with its location
+proc clock_net_items {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDF* $master] && $pin eq "CLK"} {
+      if {$inst in $::riders} {
+        continue
+      }
+      set unit [list $inst]
+      if {[dict exists $::second_stage $inst]} {
+        lappend unit [dict get $::second_stage $inst]
+      }
+      lappend items [list unit $unit [center [$inst getBBox]]]
+      continue
+    } elseif {[string match BUF* $master] && $pin eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+    } else {
+      continue
+    }
+    if {$output ne "NULL"} {
+      lappend items [list net $output [center [$inst getBBox]]]
+    }
+  }
+  return $items
+}
+
+proc parent_net {net} {
+  if {[$net getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+  return [[$driver findITerm $input] getNet]
+}
+
+# depth-first walk of the tree below a net; the nearest item comes next
+proc walk_tree {net from} {
+  set items [clock_net_items $net]
+  set order {}
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach item $items {
+      set gap [distance $from [lindex $item 2]]
+      if {$best_distance eq "" || $gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+      incr index
+    }
+    lassign [lindex $items $best] kind object spot
+    set items [lreplace $items $best $best]
+    if {$kind eq "unit"} {
+      lappend order [list $net $object]
+      set from [center [[lindex $object end] getBBox]]
+    } else {
+      lassign [walk_tree $object $from] below from
+      lappend order {*}$below
+    }
+  }
+  return [list $order $from]
+}
+
 # chain order
-# Flops are taken in strips across the longer side of the domain's area,
-# alternately in one direction and back, and each domain's order is cut into
-# equal chains, so every chain covers a patch of the block.
+# The tree is built, so a domain's flops are taken in a depth-first walk of
+# it: flops on one leaf net stay together, and the hop from one leaf to the
+# next crosses at the lowest branch of the tree that they share. The hold check
+# of a hop derates the clock paths below that branch, which costs more than
+# the skew between the two leaves.
+set riders [dict values $second_stage]
 set chains {}
+set leaf_report {}
 foreach clock [lsort -unique $chain_clocks] {
   set ports [lsearch -all $chain_clocks $clock]
   set flops [dict get $flops_of $clock]
@@ -97,45 +193,40 @@ foreach clock [lsort -unique $chain_clocks] {
     utl::warn FLW 63 "$count $clock flops in [llength $ports] chains exceed $max_chain_length flops a chain"
   }
 
-  set xs {}
-  set ys {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set left [tcl::mathfunc::min {*}$xs]
-  set bottom [tcl::mathfunc::min {*}$ys]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - $left + 1}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - $bottom + 1}]
-  set strip_width [expr {max(1, int(sqrt(2.0 * $width * $height / $count)))}]
-
-  set riders [dict values $second_stage]
-  set points {}
-  foreach inst $flops x $xs y $ys {
-    if {$inst in $riders} {
-      continue
-    }
-    if {$width > $height} {
-      set strip [expr {($x - $left) / $strip_width}]
-      set along $y
-    } else {
-      set strip [expr {($y - $bottom) / $strip_width}]
-      set along $x
-    }
-    lappend points [list $strip [expr {$strip % 2 ? -$along : $along}] $inst]
-  }
+  set from [center [[$block findBTerm "scan_in\[[lindex $ports 0]\]"] getBBox]]
+  lassign [walk_tree [[$block findBTerm $clock] getNet] $from] order
   set units {}
-  foreach point [lsort -integer -index 0 [lsort -integer -index 1 $points]] {
-    set inst [lindex $point 2]
-    if {[dict exists $second_stage $inst]} {
-      lappend units [list $inst [dict get $second_stage $inst]]
-    } else {
-      lappend units [list $inst]
+  set leaves {}
+  set changes 0
+  set siblings 0
+  set later_captures 0
+  set worst_later 0.0
+  set previous ""
+  foreach entry $order {
+    lassign $entry leaf unit
+    lappend units $unit
+    if {$previous ne "" && $leaf ne $previous} {
+      incr changes
+      if {[parent_net $leaf] eq [parent_net $previous]} {
+        incr siblings
+      }
+      set step [expr {[dict get $flop_latency [lindex $unit 0]] - [dict get $flop_latency $launch]}]
+      if {$step > 0} {
+        incr later_captures
+        set worst_later [expr {max($worst_later, $step)}]
+      }
     }
+    dict set leaves $leaf 1
+    set previous $leaf
+    set launch [lindex $unit end]
   }
+  set walked [llength [concat {*}$units]]
+  if {$walked != $count} {
+    utl::error FLW 66 "the $clock tree reaches $walked of its $count scan flops"
+  }
+  dict set leaf_report $clock [list [dict size $leaves] $changes $siblings $later_captures $worst_later]
 
-  # equal cuts, never inside a synchronizer pair
+# equal cuts, never inside a synchronizer pair
   set taken 0
   set index 0
   foreach port $ports {
@@ -190,10 +281,30 @@ foreach port [lsort -integer [dict keys $chains]] {
 }
 utl::info FLW 65 "$stitched flops stitched into [dict size $chains] chains"
 
-# report
-proc center {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# buffers that fed only scan inputs from scan_en
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
 }
+utl::info FLW 67 "$removed buffers without loads removed"
+
+# report
 
 set path $level_dir/reports/scan_chains.txt
 set out [open $path w]
@@ -217,6 +328,12 @@ foreach port [lsort -integer [dict keys $chains]] {
 }
 puts $out [format "\n%d flops, %.1f um of scan wire with the port connections" $stitched $total]
 puts $out "Each flop inverts once (QN to the next SI), so a chain of odd parity returns its input inverted."
+puts $out [format "\n%-9s %8s %14s %14s %16s %18s" domain leaves "leaf changes" "to a sibling" "later captures" "latest of them"]
+dict for {clock figures} $leaf_report {
+  puts $out [format "%-9s %8d %14d %14d %16d %15.1f ps" $clock {*}$figures]
+}
+puts $out "Flops are taken in a depth-first walk of each domain's tree, leaf by leaf;"
+puts $out "a later capture is a leaf change whose capturing flop is clocked later at FF."
 close $out
 
 global_connect

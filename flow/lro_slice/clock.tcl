@@ -1,4 +1,4 @@
-load_design $level_dir/stitch.odb
+load_design $level_dir/place.odb
 free_test_ports
 
 # Clock wires are estimated on M5, which carries the tree, instead of the

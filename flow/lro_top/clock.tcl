@@ -1,4 +1,4 @@
-load_design $level_dir/stitch.odb
+load_design $level_dir/place.odb
 free_test_ports
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]

@@ -1,7 +1,7 @@
 # A timing repair round on a database that later stages have built. The SDC
 # measures port budgets from the built tree once clock_tree_built is set, and
 # unchanged cells are locked while new and resized ones are legalized.
-set source [env_or ECO_SOURCE cts]
+set source [env_or ECO_SOURCE stitch]
 set ::clock_tree_built 1
 load_design $level_dir/$source.odb
 free_test_ports

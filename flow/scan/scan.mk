@@ -29,3 +29,21 @@ fourstate-lro_top:
 	  --slice-netlist $(FOURSTATE_SLICE_NETLIST) --work $(SCAN_WORK)/fourstate_lro_top
 
 .PHONY: scan-flush-lro_slice scan-flush-lro_top fourstate-lro_slice fourstate-lro_top
+
+# hold slack of the scan hops at FF in shift mode, on a database with the tree
+# and the chains before hold repair
+# An unset HOPS_MARGIN_PS takes the level's own hold margin.
+define scan_hops_level
+scan-hops-$(1): $(or $(HOPS_DB),build/$(1)/stitch.odb)
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	LEVEL=$(1) STAGE=../scan/hops THREADS=$(THREADS) HOPS_DB=$(abspath $(or $(HOPS_DB),build/$(1)/stitch.odb)) \
+	  HOPS_OUT=$(abspath build/$(1)/reports/scan_hops.txt) HOPS_MARGIN_PS=$(HOPS_MARGIN_PS) \
+	  $(OPENROAD) -no_splash -no_init -exit flow/lib/run.tcl > build/$(1)/logs/scan_hops.log 2>&1 \
+	  || (tail -n 20 build/$(1)/logs/scan_hops.log; exit 1)
+	@sed -n '1,/^worst 20/p' build/$(1)/reports/scan_hops.txt
+
+.PHONY: scan-hops-$(1)
+endef
+
+$(eval $(call scan_hops_level,lro_slice))
+$(eval $(call scan_hops_level,lro_top))
