@@ -51,9 +51,12 @@ $(eval $(call views_level,lro_slice,))
 $(eval $(call views_level,lro_top,$(foreach corner,$(VIEWS_CORNERS),$(views_root)/lro_slice/abstract/lro_slice_$(corner).lib)))
 
 # slice abstract and Liberty from the flow, refused when older than their database
-$(views_dir)/lro_slice/lro_slice.lef: $(views_root)/lro_slice/abstract/lro_slice.lef $(views_root)/lro_slice/place.odb
+# or when a shape of the abstract reaches past its outline
+$(views_dir)/lro_slice/lro_slice.lef: $(views_root)/lro_slice/abstract/lro_slice.lef $(views_root)/lro_slice/place.odb \
+    flow/views/lef_outline.py
 	@test ! $< -ot $(views_root)/lro_slice/place.odb \
 	  || (echo "views: $< is older than place.odb; run make abstract-lro_slice" >&2; exit 1)
+	$(PYTHON_EXE) flow/views/lef_outline.py $<
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -80,9 +83,19 @@ $(views_dir)/lro_top/lro_top_%.lib: $(views_root)/lro_top/abstract/lro_top_%.lib
 $(views_dir)/lro_top/bumps.png: $(views_root)/lro_top/final.odb flow/lro_top/bump_map.csv flow/views/bumps.tcl
 	$(call views_session,lro_top,views/bumps,lro_top_bumps,QT_QPA_PLATFORM=offscreen)
 
+# scan chains, traced in the routed netlists
+# The top's entries name the slice's own chains and take their lengths from
+# the slice's description, which is written first.
+$(views_dir)/lro_slice/lro_slice_scan.json: $(views_root)/lro_slice/final.odb flow/views/scan_chains.tcl
+	$(call views_session,lro_slice,views/scan_chains,lro_slice_scan)
+
+$(views_dir)/lro_top/lro_top_scan.json: $(views_root)/lro_top/final.odb $(views_dir)/lro_slice/lro_slice_scan.json \
+    flow/views/scan_chains.tcl
+	$(call views_session,lro_top,views/scan_chains,lro_top_scan)
+
 # every view and the manifest, with the inputs checked first
 views_files := $(foreach level,lro_slice lro_top,$(addprefix $(views_dir)/$(level)/$(level),.gds .lef .v \
-  $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))) \
+  $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc) _scan.json)) \
   $(views_dir)/lro_top/bumps.png
 
 $(views_dir)/README.txt: $(views_inputs) $(views_files) flow/views/manifest.py flow/lib/kit.tcl

@@ -66,7 +66,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 
 # routing and fill
 set layer_adjustment 0.25
-set hold_margin 5
+# Hold is repaired with 7 ps in hand. On R12's slice, hold at FF read by the
+# flow on the extracted routed database equalled sign-off's (+0.43 ps), and
+# against the global-route estimate that repair had seen, 1% of the endpoints
+# within 50 ps of hold lost more than 7.0 ps once routed (5% more than 4.9 ps).
+set hold_margin 7
 set hold_buffer_percent 20
 
 # repair

@@ -222,7 +222,7 @@ foreach clock [lsort -unique $chain_clocks] {
   }
   set walked [llength [concat {*}$units]]
   if {$walked != $count} {
-    utl::error FLW 66 "the $clock tree reaches $walked of its $count scan flops"
+    utl::error FLW 130 "the $clock tree reaches $walked of its $count scan flops"
   }
   dict set leaf_report $clock [list [dict size $leaves] $changes $siblings $later_captures $worst_later]
 
@@ -302,7 +302,7 @@ while {$found} {
     set found 1
   }
 }
-utl::info FLW 67 "$removed buffers without loads removed"
+utl::info FLW 131 "$removed buffers without loads removed"
 
 # report
 

@@ -27,10 +27,8 @@ if {[buffer_scan_inputs] > 0 && !$routed} {
 }
 source $flow_dir/$level/scan_inputs.tcl
 
-# Hold is repaired with 5 ps kept in hand, since flat timing at the top read
-# hold inside a block 4 to 6 ps worse than the block alone.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 
 legalize_changed $before
 

@@ -196,6 +196,15 @@ if {$ring_taps == 0} {
 detailed_placement
 estimate_parasitics -placement
 
+# leaf drivers with a slow sink slew take the next larger buffer
+source $flow_dir/lib/edits.tcl
+estimate_parasitics -placement
+for {set round 0} {$round < 3} {incr round} {
+  if {[llength [slow_clock_leaves $clock_leaf_slew_ps 1]] == 0} {
+    break
+  }
+}
+
 # spine registers against the slices' insertion delay
 # The spine registers of a column should see their tap plus the routed slice's
 # own insertion delay, as the slice flops do. Delay buffers go between each tap

@@ -41,7 +41,14 @@ set bump_pitch 50.0
 set bump_pad 16.0
 set bump_map $flow_dir/lro_top/bump_map.csv
 
-# clock tree: the longest step between repeaters from a ring_clk leaf to a
+# clock tree
+# The largest sink slew of a leaf at SS on placement parasitics before its
+# driver is upsized. R12's worst clock pin at TT, routed (59.8 ps at
+# east_seg_desc[13]/CLK), read 64.4 ps there on a BUFx12 leaf of nine sinks;
+# four leaves of R12's top read over 55 ps.
+set clock_leaf_slew_ps 55
+
+# the longest step between repeaters from a ring_clk leaf to a
 # column's ring tap at the spine
 set ring_repeater_step 60.0
 
@@ -101,8 +108,10 @@ set eco_setup_reserve_ps 40.0
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_slew_limit_ps 250.0
 set eco_slew_buffer BUFx12f_ASAP7_75t_R
-# a clock sink slew of 80 ps at SS stands for the 60 ps bound at TT
-set eco_clock_sink_slew_ps 80.0
+# A clock sink slew of 80 ps at SS stands for about 60 ps at TT: R12's top
+# read 59.8 ps at TT after its routed ECO, on a leaf just under that bound.
+# The bound is set for 54 ps at TT, 3 ps under the 57 ps aimed at.
+set eco_clock_sink_slew_ps 72.0
 
 # Slew still over 300 ps at SS after the routed ECO and its route (one pin at
 # 328.3 ps in R11) is taken by the driver's SLVT twin (flow/lib/swap.tcl).

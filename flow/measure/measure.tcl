@@ -150,7 +150,7 @@ proc hold_endpoint_class {iterm head} {
   set master [$inst getMaster]
   set pin [[$iterm getMTerm] getName]
   if {[$master isBlock]} {
-    return "macro inputs"
+    return [expr {$::design eq "lro_top" ? "slice inputs" : "macro inputs"}]
   }
   if {$pin eq "SI"} {
     return "scan hops"
@@ -166,9 +166,9 @@ proc hold_endpoint_class {iterm head} {
     return "from input ports"
   }
   if {[[[$driver getInst] getMaster] isBlock]} {
-    return "from macro outputs"
+    return [expr {$::design eq "lro_top" ? "from slice outputs" : "from macro outputs"}]
   }
-  return "other data"
+  return "other register paths"
 }
 set hold_classes {}
 set hold_total 0

@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import json
 import os
 import re
 import subprocess
@@ -33,7 +34,11 @@ def expected(build):
         for mode in MODES:
             views[f"{level}/{level}_{mode}.sdc"] = (
                 "flow/views/sdc.tcl", f"{final}.odb, {final}.spef, constraints/{level}_{mode}.sdc")
-    views["lro_slice/lro_slice.lef"] = ("flow/lib/lef.tcl, copied", f"{build}/lro_slice/abstract/lro_slice.lef")
+    views["lro_slice/lro_slice_scan.json"] = ("flow/views/scan_chains.tcl", f"{build}/lro_slice/final.odb")
+    views["lro_top/lro_top_scan.json"] = ("flow/views/scan_chains.tcl",
+                                          f"{build}/lro_top/final.odb, lro_slice/lro_slice_scan.json")
+    views["lro_slice/lro_slice.lef"] = ("flow/lib/lef.tcl, checked by flow/views/lef_outline.py, copied",
+                                        f"{build}/lro_slice/abstract/lro_slice.lef")
     views["lro_top/lro_top.lef"] = ("flow/views/lef.tcl", f"{build}/lro_top/final.odb")
     views["lro_top/bumps.png"] = ("flow/views/bumps.tcl", f"{build}/lro_top/final.odb, flow/lro_top/bump_map.csv")
     return views
@@ -65,6 +70,29 @@ def operating_point(path):
     if not voltage or not temperature:
         fail(f"{path} declares no nominal voltage and temperature")
     return float(voltage.group(1)), float(temperature.group(1))
+
+
+def scan_chains(views):
+    """Each level's chains by index, with the top's block chains checked against the slice's."""
+    chains = {}
+    for level in LEVELS:
+        path = os.path.join(views, f"{level}/{level}_scan.json")
+        try:
+            with open(path) as handle:
+                chains[level] = {chain["chain"]: chain for chain in json.load(handle)["chains"]}
+        except (ValueError, KeyError, TypeError) as error:
+            fail(f"{path} is no scan description ({error})")
+        for index, chain in chains[level].items():
+            if "flops" in chain and chain["length"] != len(chain["flops"]):
+                fail(f"chain {index} of {path} has a length of {chain['length']} and {len(chain['flops'])} flops")
+    for index, chain in chains["lro_top"].items():
+        if "block" not in chain:
+            continue
+        inner = chains.get(chain["block"]["master"], {}).get(chain["block"]["chain"])
+        if inner is None or inner["length"] != chain["length"]:
+            fail(f"chain {index} of lro_top_scan.json does not agree with the chain of "
+                 f"{chain['block']['master']} that it runs through")
+    return chains
 
 
 def checkout():
@@ -118,6 +146,13 @@ def main():
         if len({sums[f"{level}/{level}_{corner}.spef"] for corner in CORNERS}) != 1:
             fail(f"the SPEF files of {level} differ, but the kit has one extraction")
 
+    chains = scan_chains(args.views)
+    scan_rows = [("level", "chains", "own flops", "chains through a slice")]
+    for level in LEVELS:
+        own = sum(chain["length"] for chain in chains[level].values() if "flops" in chain)
+        through = sum(1 for chain in chains[level].values() if "block" in chain)
+        scan_rows.append((level, str(len(chains[level])), str(own), str(through)))
+
     files = [("file", "written by", "from")]
     files += [(name, writer, source) for name, (writer, source) in sorted(views.items())]
 
@@ -137,16 +172,42 @@ def main():
         "routed database with its parasitics and propagated clocks. Port budgets are given against the "
         "clock arrival at one register's clock pin (-reference_pin), the register nearest the mean "
         "arrival of its clock at the three corners.",
+        "The slice abstract (lro_slice/lro_slice.lef) is clipped to its SIZE when it is written, since "
+        "write_abstract_lef bloats the obstructions past the top edge, and it is refused when any pin "
+        "or obstruction shape lies outside that outline.",
         "In lro_top/bumps.png the filled pads are VDD and the open ones VSS, each labelled with its bump "
         "and net, over the M9 straps and the slice outlines.",
+        "Each scan description (lro_slice_scan.json, lro_top_scan.json) is traced in the routed netlist "
+        "of final.odb, from each scan_in port through buffers and inverters to exactly one SI pin, and "
+        "from each flop's QN on to the next, until the scan_out port of the same index. The flow's own "
+        "chain report is not read. In shift mode scan_en and test_mode must be held at 1, as the "
+        "description's shift entry names them. Every flop inverts once, because the kit's scan flops "
+        "have only a QN output, and so does every inverter on a hop. A chain of odd parity therefore "
+        "returns the bits shifted in complemented. A top chain that runs through a slice copy names the "
+        "instance and the slice's own chain, and its length and inversions include that chain's. The "
+        "chains are listed below, and the fields of a chain in the table after them.",
     ]
     wrapped = [textwrap.fill(paragraph, 78) for paragraph in paragraphs]
+    fields = [
+        ("field", "meaning"),
+        ("chain", "index k of the ports scan_in[k] and scan_out[k]"),
+        ("clock", "clock port behind the flops' CLK pins, through buffers and clock gates"),
+        ("scan_in, scan_out", "the chain's ports"),
+        ("length", "flops between the two ports"),
+        ("inversions, parity", "QN outputs and inverters between the two ports, and whether odd or even"),
+        ("flops", "instance names in shift order, the first next to scan_in"),
+        ("block", "instance, master and chain index of the block chain that a top chain runs through"),
+    ]
     sections = [
         "Chipata-LRO hand-off views",
         wrapped[0],
         "Corners",
         table(corners),
-        *wrapped[1:],
+        *wrapped[1:-1],
+        "Scan chains",
+        wrapped[-1],
+        table(scan_rows),
+        table(fields),
         "Files",
         table(files),
         "Digests, for sha256sum -c in this folder",
