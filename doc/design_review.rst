@@ -344,3 +344,49 @@ not been run is marked as such.
      - low
      - The top's sign-off waits for the slice's.
      - R12, rerun of ``make -j2 signoff`` on the closing pass's build
+   * - R33
+     - The chains were stitched by location before the tree was built, so
+       neighbours on a chain hung on different leaves. The hold check of such
+       a hop derates the two clock paths below the branch they share, which
+       at FF cost about 15 ps more than the skew between the leaves, and
+       4,880 of the slice's 5,804 hold buffers sat on scan hops.
+     - medium
+     - The chains are stitched after the tree, in a depth-first walk of each
+       domain's tree, so a hop crosses at the lowest branch its two flops
+       share. ``make scan-hops-LEVEL`` reports each hop's hold slack at FF in
+       shift mode before repair.
+     - R13, ``make scan-hops-lro_slice`` and ``make measure``
+   * - R34
+     - The slice's hold margin of 5 ps had been set from flat timing, not
+       from the change between the repair's wire estimate and the routed
+       wires, and the routed slice met hold by 0.4 ps at FF.
+     - medium
+     - On R12's slice the flow and sign-off read the same hold on the routed
+       database, and 1% of the endpoints within 50 ps of hold lost more than
+       7.0 ps from the global-route estimate. Hold is repaired with 7 ps in
+       hand.
+     - R13, hold of every endpoint at FF on R12's ``grt.odb`` and ``final.odb``
+   * - R35
+     - The slice abstract drew its obstructions to 94.793 um, past the
+       outline's 94.77 um, because ``write_abstract_lef -bloat_occupied_layers``
+       bloats them past the edge.
+     - low
+     - The abstract is clipped to its outline when written, and ``make views``
+       refuses an abstract with a shape outside it.
+     - R13, ``flow/views/lef_outline.py`` on R12's and R13's abstracts
+   * - R36
+     - The hand-off views gave no scan chain description, so pattern
+       generation across the slices had to trace the netlists again.
+     - low
+     - ``make views`` writes each level's chains (clock, ports, length,
+       parity and order), traced from the routed database, and the top's
+       chains through the slices name the slice's own chain.
+     - R13, ``make views``
+   * - R37
+     - The top's worst clock pin read 59.8 ps at TT against 60 ps, on a
+       BUFx12 leaf of nine spine registers that the routed ECO left alone
+       because it stayed under its 80 ps bound at SS.
+     - low
+     - The top's clock stage upsizes leaf drivers over 55 ps at SS on
+       placement wires, and the routed ECO's bound is 72 ps at SS.
+     - R13, ``clocks`` at the top

@@ -51,7 +51,7 @@ in ``runs/r12/views_manifest.txt``.
      - the level's final GDS, the top's with the slice's layout merged in
    * - ``LEVEL.lef``
      - abstract with the outline, the pins and an obstruction on every layer
-       the level uses
+       the level uses, every shape inside the outline
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing models of the routed level, one corner a session, from the
        ``func`` constraints without driving cells
@@ -61,8 +61,21 @@ in ``runs/r12/views_manifest.txt``.
      - parasitics of the routed level
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of each mode as OpenSTA resolved them on the routed level
+   * - ``LEVEL_scan.json``
+     - the level's scan chains traced in the routed database: for each chain
+       its index, clock, ``scan_in`` and ``scan_out`` ports, length,
+       inversions and parity, and its flops in shift order; a top chain that
+       runs through a slice names the instance and the slice's own chain
    * - ``bumps.png`` (top only)
      - the bump array over the top, VDD pads filled and VSS pads open
+
+The abstract of release 1.0 drew its obstructions 23 nm past the slice's
+top edge (94.793 um against 94.77 um). From release 1.1 the flow clips the
+abstract to its outline, and ``make views`` refuses one with a shape outside
+it. The scan descriptions are new in release 1.1. In ``shift`` mode
+``scan_en`` and ``test_mode`` are held at 1, as each description's ``shift``
+entry names them, and pattern generation across the slices can read the
+slice's description once and the top's for the eight copies.
 
 The kit has one extraction rule file (``rcx_patterns.rules``), so each level
 has a single extraction. Its three SPEF files are copies of it under the corner
@@ -776,7 +789,12 @@ Scan
 
 Every flop is a scan flop except the two asynchronous flops of each reset
 synchronizer. A chain holds the flops of one clock domain only and at most
-1,000 flops. The top has 104 chains, eight of its own and the twelve of
+1,000 flops. From release 1.1 the flow stitches each level's chains after its
+clock tree, in a depth-first walk of the tree, so that flops on one leaf stay
+together and a hop between leaves crosses at the lowest branch the two flops
+share (doc/specification.rst, section "Test"). Release 1.0 stitched them by
+location before the tree. The chain count, the ports and the lengths are the
+same in both. The top has 104 chains, eight of its own and the twelve of
 each slice s as chains 8 + 12 s to 8 + 12 s + 11. Every flop inverts the
 chain once (QN to the next scan input), so a chain of odd length returns its
 input inverted.

@@ -712,10 +712,14 @@ to 6 are ``clk`` chains, and its own chain 7 and chain 11 of every slice are
 ``ring_clk`` chains. The top has about 6,300 ``clk`` flops of its own, so it
 needs seven ``clk`` chains to stay under 1,000 flops a chain.
 
-The stitch stage (``flow/lib/stitch.tcl``) runs after placement. It traces
-each scan flop's clock back through buffers and clock gates to its port,
-orders the flops of a domain in strips along the longer side of the core and
-cuts the order into chains of equal length. The second stage of every
+The stitch stage (``flow/lib/stitch.tcl``) runs after the clock tree is
+built. It traces each scan flop's clock back through buffers and clock gates
+to its port, and takes a domain's flops in a depth-first walk of that
+domain's tree. Flops on one leaf net stay together, and the walk moves to the
+nearest flop or branch next, so a hop from one leaf to another crosses at the
+lowest branch that the two flops share. The hold check of a hop derates the
+clock paths below that branch, so this order keeps hold repair off most hops.
+The order is cut into chains of equal length. The second stage of every
 synchronizer follows its first stage, so a first stage feeds nothing but its
 second stage and never ends a chain. ASAP7 scan flops have only a QN output,
 so every flop inverts the chain once, and a chain of odd length returns its

@@ -30,3 +30,25 @@ flat-timing:
 	$(PYTHON_EXE) flow/sta/summary.py $(FLAT_ROOT) $(FLAT_SESSIONS)
 
 .PHONY: flat-timing
+
+# hold of every endpoint near it at FF, on the repair's global-route estimate
+# and on the routed, extracted database, and what routing took from each
+define hold_gap_level
+hold-gap-$(1): build/$(1)/grt.odb build/$(1)/final.odb build/$(1)/final.spef
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	LEVEL=$(1) STAGE=../sta/hold_gap THREADS=$(THREADS) GAP_DB=$(abspath build/$(1)/grt.odb) \
+	  GAP_PARASITICS=global_routing GAP_OUT=$(abspath build/$(1)/reports/hold_estimate.txt) \
+	  $(OPENROAD) -no_splash -no_init -exit flow/lib/run.tcl > build/$(1)/logs/hold_gap_estimate.log 2>&1 \
+	  || (tail -n 20 build/$(1)/logs/hold_gap_estimate.log; exit 1)
+	LEVEL=$(1) STAGE=../sta/hold_gap THREADS=$(THREADS) GAP_DB=$(abspath build/$(1)/final.odb) \
+	  GAP_PARASITICS=$(abspath build/$(1)/final.spef) GAP_OUT=$(abspath build/$(1)/reports/hold_routed.txt) \
+	  $(OPENROAD) -no_splash -no_init -exit flow/lib/run.tcl > build/$(1)/logs/hold_gap_routed.log 2>&1 \
+	  || (tail -n 20 build/$(1)/logs/hold_gap_routed.log; exit 1)
+	$(PYTHON_EXE) flow/sta/hold_gap.py build/$(1)/reports/hold_estimate.txt build/$(1)/reports/hold_routed.txt \
+	  | tee build/$(1)/reports/hold_gap.txt
+
+.PHONY: hold-gap-$(1)
+endef
+
+$(eval $(call hold_gap_level,lro_slice))
+$(eval $(call hold_gap_level,lro_top))
