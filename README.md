@@ -61,10 +61,10 @@ short at FF inside two slices, now +1.1 ps). What stays open is listed under
 - Margins are thin in places: the slice's setup (+4.1 ps), flat hold at FF
   inside the slices (+1.1 ps) and the top's clock slew at TT (59.8 ps against
   60 ps).
-- The slice's scan chains are ordered by location before the tree, not along
-  its leaves, and scan hops take 4,880 of its 5,804 hold buffers.
-- The slice's abstract (LEF) draws its obstruction up to 94.793 um, past its
-  94.770 um outline.
+- In release 1.0 the slice's scan chains are ordered by location before the
+  tree, and scan hops take 4,880 of its 5,804 hold buffers; the slice's
+  abstract (LEF) draws its obstruction up to 94.793 um, past its 94.770 um
+  outline. Both are mended on `main` for release 1.1 (above).
 - Extraction inside an OpenROAD session rewrites the wires of the database in
   that session, so the flow extracts only in sessions that save nothing, and
   the routed ECO of the top routes every net again (43 minutes in R12).
@@ -78,6 +78,40 @@ corrects a comment of the kit file on the fast corner's temperature. A rerun
 of `make -j2 signoff` on the pass's build showed the top's sign-off starting
 before the slice's had judged its GDS again; ee19ffc orders them, and the
 top's whole run then passed again (`runs/r12_release.rst`).
+
+## Toward release 1.1
+
+Since commit 3a61886 the flow on `main` is that of the coming release 1.1,
+and it no longer builds release 1.0's layout. Each level's scan chains are
+stitched after its clock tree, in a depth-first walk of the tree, which keeps
+hold repair off almost every scan hop; hold repair keeps 7 ps in hand at the
+slice, from the change measured between the repair's wire estimate and the
+routed wires; setup repair at global route keeps 10 ps in hand; the top's
+clock stage upsizes slow leaf drivers; the slice abstract is clipped to its
+outline; and `make views` adds a scan chain description of each level.
+`make scan-hops-<level>` and `make hold-gap-<level>` report the figures that
+set these. Run R13 (`runs/r13_scan_order.rst`) is the development build of
+this flow, stage by stage in a working build folder, not the release pass.
+
+| figure | release 1.0 (R12) | R13 development build |
+|---|---|---|
+| slice hold buffers, all / on scan hops | 5,804 / 4,880 | 1,198 / 72 |
+| slice cells, routed utilization | 36,362, 64.77% | 31,451, 60.48% |
+| slice setup at SS / hold at FF (sign-off) | +4.1 / +0.4 ps | +15.2 / +0.9 ps |
+| slice power (sign-off) | 28.329 mW | 27.937 mW |
+| top hold buffers after the tree, all / on scan hops | 5,877 / 4,746 | 1,171 / 118 |
+
+The slice's sign-off on R13 passes every check except `record`, which
+compares the run with release 1.0's figures in `runs/signoff.csv` (cell area
+and wire length differ, as expected); the release pass rewrites that file
+with `--record`. Release 1.1 itself, one clean-checkout `make signoff` that
+ends without a step by hand, has not been run yet.
+
+Release 1.0 is rebuilt from its own commit: check out 3a61886 (whose layout is
+that of 22faf1f, with the later fixes to the views step and the sign-off
+order), link an empty build folder and run `make -j2 signoff model THREADS=8
+SIGNOFF_FLAGS=--record`. R13 rebuilt R12's slice that way and measured the
+same 36,362 cells and 5,804 hold buffers.
 
 ## RTL freeze
 
@@ -106,7 +140,10 @@ and four-state runs need Icarus Verilog (Debian package `iverilog`).
 | `make route-<level>`, `make final-<level>`, `make gds-<level>` | detailed routing, fill and the final database, and the merged GDS of one level |
 | `make model` | the Murphi models of the window protocol and the slice pipeline (outside CI, about six minutes) |
 | `make signoff` | every level to GDS, the whole sign-off of both levels, then the project's own checks and the hand-off views (outside CI); `make -j2 signoff model THREADS=8 SIGNOFF_FLAGS=--record` on an empty build folder is the closing pass, which records the figures in `runs/signoff.csv` (3.5 hours on eight threads in R12) |
-| `make views` | hand-off views of both levels from their final databases into `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, bump picture), with a manifest in `build/views/README.txt` |
+| `make views` | hand-off views of both levels from their final databases into `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, scan chain description, bump picture), with a manifest in `build/views/README.txt` |
+| `make scan-hops-<level>` | hold slack at FF in shift mode of every scan hop before hold repair, split by hops on one clock leaf and hops across leaves (`build/<level>/reports/scan_hops.txt`) |
+| `make hold-gap-<level>` | hold at FF of every endpoint near it on the global-route estimate and on the routed, extracted database, and what routing took from each |
+| `make measure` | cells, utilization, SLVT share, clock insertion and skew, and hold buffers by class, of each routed level |
 | `make own-checks` | scan flush and four-state reset (Icarus), latency, flat timing, IR per slice position and measurements, on the routed levels, and the top's floorplan check, which needs the routed slice's views and so is not in CI |
 
 `build/` holds every generated file and is not committed.
