@@ -143,6 +143,19 @@ at the corner given; a dash is a figure that the run did not reach.
      - both clean (routing, drc, lvs)
      - 5,708 / 4,748
      - r12_release.rst
+   * - R13
+     - 278005f
+     - scan chains stitched along the clock tree at both levels; both levels
+       to GDS stage by stage and whole sign-off without ``--record``; every
+       check passes but ``record`` (release 1.0's figures) and the top's
+       ``levels``
+     - +15.2 / +98.0
+     - 0 / 0
+     - slice +0.9 at FF; top +7.6 at FF; flat +4.8 at FF
+     - none
+     - both clean (routing, drc, lvs)
+     - 5,330 / 4,332
+     - r13_scan_order.rst
 
 The bench runs of the same commit (``signoff run ... --only lock,design,bench,coverage``)
 passed at both levels, with ``bench_accept_pct`` 100 and line and branch coverage

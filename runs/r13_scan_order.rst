@@ -152,3 +152,91 @@ chain (+0.9 ps at FF), a port budget rather than a hop. The scan flush (12
 chains in 734 shift cycles) and the four-state check pass on the routed
 netlist. ``runs/images/r13_lro_slice_routed.png`` is the routed slice
 without its supply nets.
+
+Top
+===
+
+The top was built from its floorplan on the R13 slice's views (its abstract
+now clipped to the outline) with twelve threads, through the routed ECO, the
+driver swap and the final stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, own cells
+     - R12
+     - R13
+   * - hold buffers after the tree, all / on scan hops
+     - 5,877 / 4,746
+     - 1,171 / 118
+   * - hold buffers routed, all / on scan hops
+     - 6,135 / 4,794
+     - 1,289 / 126
+   * - of these: other register paths, input ports, slice inputs, slice
+       outputs, clock-gate enables
+     - (R12's final measure is not rebuilt)
+     - 615, 405, 83, 58, 2
+   * - standard cells, routed
+     - 27,897
+     - 22,610
+   * - before the routed ECO: setup / hold on extracted wires
+     - +96.9 / -10.3 ps
+     - +87.5 / +2.4 ps
+   * - routed ECO: hold buffers, slew buffers, clock leaves upsized
+     - 59, 183, 0
+     - 20, 172, 0
+   * - setup at SS, sign-off
+     - +82.1 ps
+     - +98.0 ps
+   * - hold at SS / TT / FF, sign-off
+     - +23.0 / +14.8 / +7.2 ps
+     - +31.5 / +16.6 / +7.6 ps
+   * - clock slew at TT, sign-off
+     - 59.8 ps
+     - 51.3 ps (``east_seg_desc[13]/CLK``)
+   * - port skew at SS, ``clk``
+     - 21.0 ps
+     - 27.8 ps
+   * - power, sign-off
+     - 230.56 mW
+     - 227.26 mW
+
+The clock stage upsized the leaf ``clkbuf_2_0_0_clock_rtap_1_net`` that
+clocks ``east_seg_desc[13]`` twice, to BUFx24, as it did the ``ring_clk``
+leaf ``clkbuf_1_0_2_ring_clk``, and two more ``clk`` leaves once;
+the leaf still reads 57.9 ps at SS on placement wires, because its nine
+sinks span 46 um along the spine, and sign-off reads 51.3 ps at TT on the same
+pin. The top's ``ring_clk`` chain still crosses once from the register tree
+into the counters' gated shadow tree, which is clocked up to 93 ps later at
+FF, so a few of its hops keep their buffers.
+
+The top's sign-off (``runs/r13/lro_top_signoff.txt``) passes 29 checks,
+``drc`` and ``lvs`` among them, and fails ``record`` (cell area 4,332.3
+against release 1.0's 4,747.7 um2) and ``levels``, which reads the slice
+run's verdict, FAIL on its own ``record``. The scan flush (104 chains in 970
+shift cycles) and the four-state check pass on the routed netlists, and
+``make views`` wrote both scan descriptions (104 top chains, 96 of them
+through the slices).
+
+Both levels
+===========
+
+``make flat-timing`` on the sign-off outputs (``runs/r13/flat_timing.txt``)
+reads setup +15.2 ps at SS and hold +4.8 ps at FF (R12: +4.1 and +1.1 ps).
+``make own-ir`` at 1.25 times the workload's power (``runs/r13/own_ir.txt``)
+reads 1.219% on VDD at ``g_slice[7]`` and 1.141% on VSS at ``g_slice[0]``
+(R12: 1.244% and 1.172%).
+
+Not run
+=======
+
+- The release pass: one ``make signoff`` from a clean checkout with an empty
+  build folder and ``--record``, and the release runs. R13's figures come
+  from a stage-by-stage build with six and twelve threads and no
+  ``--record``, so ``runs/signoff.csv`` still holds release 1.0's figures
+  and the ``record`` and ``levels`` checks fail against it.
+- ``make views`` as a whole: only the two scan descriptions and the slice
+  abstract's outline check were made from the R13 databases.
+- The models and the latency run, since no RTL changed.
+- The top's hold gap (``make hold-gap-lro_top``): its margins stay those that
+  R12's routed ECO had measured.

@@ -58,9 +58,13 @@ short at FF inside two slices, now +1.1 ps). What stays open is listed under
   nearest 24,000 cells a slice), which makes the slice 20% larger than the
   estimate and gives 40 SRAMs rather than 56; `runs/r01_window_count.rst` has
   the trial.
-- Margins are thin in places: the slice's setup (+4.1 ps), flat hold at FF
-  inside the slices (+1.1 ps) and the top's clock slew at TT (59.8 ps against
-  60 ps).
+- Release 1.0's margins are thin in places: the slice's setup (+4.1 ps),
+  flat hold at FF inside the slices (+1.1 ps) and the top's clock slew at TT
+  (59.8 ps against 60 ps). R13 shows wider ones (above); they stand once the
+  release 1.1 pass confirms them.
+- The slice's worst hold in R13 is a shift-mode path from `scan_in[9]` into
+  its chain's first flop (+0.9 ps at FF), a port budget that the new order
+  did not change.
 - In release 1.0 the slice's scan chains are ordered by location before the
   tree, and scan hops take 4,880 of its 5,804 hold buffers; the slice's
   abstract (LEF) draws its obstruction up to 94.793 um, past its 94.770 um
@@ -91,27 +95,35 @@ clock stage upsizes slow leaf drivers; the slice abstract is clipped to its
 outline; and `make views` adds a scan chain description of each level.
 `make scan-hops-<level>` and `make hold-gap-<level>` report the figures that
 set these. Run R13 (`runs/r13_scan_order.rst`) is the development build of
-this flow, stage by stage in a working build folder, not the release pass.
+this flow, built from commit 278005f stage by stage in a working build
+folder, not the release pass.
 
-| figure | release 1.0 (R12) | R13 development build |
-|---|---|---|
-| slice hold buffers, all / on scan hops | 5,804 / 4,880 | 1,198 / 72 |
-| slice cells, routed utilization | 36,362, 64.77% | 31,451, 60.48% |
-| slice setup at SS / hold at FF (sign-off) | +4.1 / +0.4 ps | +15.2 / +0.9 ps |
-| slice power (sign-off) | 28.329 mW | 27.937 mW |
-| top hold buffers after the tree, all / on scan hops | 5,877 / 4,746 | 1,171 / 118 |
+| figure | release 1.1 target | release 1.0 (R12) | R13 development build |
+|---|---|---|---|
+| hold buffers on scan hops, slice | at most 488 | 4,880 | 72 (of 1,198 hold buffers) |
+| hold buffers on scan hops, top own cells | at most 479 | 4,794 | 126 (of 1,289) |
+| routed slice utilization | reported | 64.77% | 60.48% (31,451 cells, 36,362 before) |
+| power, slice / top (sign-off) | lower than 1.0 | 28.329 / 230.56 mW | 27.937 / 227.26 mW |
+| own IR per rail at 1.25 x peak | no higher than 1.0 | 1.244% VDD, 1.172% VSS | 1.219% VDD, 1.141% VSS |
+| slice setup and flat setup at SS | more than +4.1 ps | +4.1 / +4.1 ps | +15.2 / +15.2 ps |
+| hold at FF, slice / top / flat | met | +0.4 / +7.2 / +1.1 ps | +0.9 / +7.6 / +4.8 ps |
+| top clock slew at TT | at most 57 ps | 59.8 ps | 51.3 ps |
 
-The slice's sign-off on R13 passes every check except `record`, which
+Every check of both levels' sign-off on R13 passes except `record`, which
 compares the run with release 1.0's figures in `runs/signoff.csv` (cell area
-and wire length differ, as expected); the release pass rewrites that file
-with `--record`. Release 1.1 itself, one clean-checkout `make signoff` that
-ends without a step by hand, has not been run yet.
+and wire length differ, as expected), and the top's `levels`, which reads
+the slice run's verdict. The scan flush and the four-state check pass on
+both routed netlists. The release pass rewrites `runs/signoff.csv` with
+`--record`. Release 1.1 itself, one clean-checkout `make signoff` that ends
+without a step by hand followed by the release runs, has not been run yet,
+so the R13 figures are those of a development build and the design as signed
+off is still release 1.0.
 
 Release 1.0 is rebuilt from its own commit: check out 3a61886 (whose layout is
 that of 22faf1f, with the later fixes to the views step and the sign-off
 order), link an empty build folder and run `make -j2 signoff model THREADS=8
-SIGNOFF_FLAGS=--record`. R13 rebuilt R12's slice that way and measured the
-same 36,362 cells and 5,804 hold buffers.
+SIGNOFF_FLAGS=--record`. R13 rebuilt R12's slice from that commit with eight
+threads and measured the same 36,362 cells and 5,804 hold buffers.
 
 ## RTL freeze
 
