@@ -214,9 +214,10 @@ The top's sign-off (``runs/r13/lro_top_signoff.txt``) passes 29 checks,
 ``drc`` and ``lvs`` among them, and fails ``record`` (cell area 4,332.3
 against release 1.0's 4,747.7 um2) and ``levels``, which reads the slice
 run's verdict, FAIL on its own ``record``. The scan flush (104 chains in 970
-shift cycles) and the four-state check pass on the routed netlists, and
-``make views`` wrote both scan descriptions (104 top chains, 96 of them
-through the slices).
+shift cycles) and the four-state check pass on the routed netlists.
+``make -j3 views`` wrote all 25 views from the R13 databases, both scan
+descriptions among them (104 top chains, 96 of them through the slices), and
+passed the slice abstract's outline check (``runs/r13/views_manifest.txt``).
 
 Both levels
 ===========
@@ -235,8 +236,6 @@ Not run
   from a stage-by-stage build with six and twelve threads and no
   ``--record``, so ``runs/signoff.csv`` still holds release 1.0's figures
   and the ``record`` and ``levels`` checks fail against it.
-- ``make views`` as a whole: only the two scan descriptions and the slice
-  abstract's outline check were made from the R13 databases.
 - The models and the latency run, since no RTL changed.
 - The top's hold gap (``make hold-gap-lro_top``): its margins stay those that
   R12's routed ECO had measured.
