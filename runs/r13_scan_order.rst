@@ -219,6 +219,13 @@ shift cycles) and the four-state check pass on the routed netlists.
 descriptions among them (104 top chains, 96 of them through the slices), and
 passed the slice abstract's outline check (``runs/r13/views_manifest.txt``).
 
+``make hold-gap-lro_top`` on the R13 top (``runs/r13/r13_top_hold_gap.txt``)
+finds that 1% of the 10,405 endpoints within 50 ps of hold lost more than
+8.8 ps from the global-route estimate to the final database, which includes
+the routed ECO's 20 hold buffers, so the top's 10 ps margin at global route
+covers the same share as the slice's 7 ps. The lowest routed endpoints are
+spine registers fed from the slices (``dispatch_desc``, +7.6 ps).
+
 Both levels
 ===========
 
@@ -237,5 +244,3 @@ Not run
   ``--record``, so ``runs/signoff.csv`` still holds release 1.0's figures
   and the ``record`` and ``levels`` checks fail against it.
 - The models and the latency run, since no RTL changed.
-- The top's hold gap (``make hold-gap-lro_top``): its margins stay those that
-  R12's routed ECO had measured.
