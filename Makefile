@@ -15,7 +15,7 @@ COMMON_RTL := rtl/common/lro_pkg.sv \
 SLICE_RTL := $(COMMON_RTL) $(wildcard rtl/slice/*.sv)
 TOP_RTL := $(COMMON_RTL) $(wildcard rtl/top/*.sv)
 
-.PHONY: all synth synth-slice synth-top cells test lock bench-slice bench-top early-slice early-top model signoff
+.PHONY: all synth synth-slice synth-top cells test lock bench-slice bench-top early-slice early-top model deps signoff
 
 all: synth
 
@@ -96,6 +96,12 @@ early-top: build/lro_top/synth.v
 # protocol models, outside CI
 model:
 	model/murphi/run.sh
+
+# Debian packages that the closing pass needs beyond CI's: rumur for the models,
+# Icarus Verilog for the scan flush and the four-state check (needs root)
+deps:
+	apt-get update
+	apt-get install -y rumur iverilog
 
 # every level to GDS and the whole sign-off, then the project's own checks and the views, outside CI;
 # SIGNOFF_FLAGS=--record makes it the recording pass. With make -j2 the slice's sign-off runs

@@ -10,7 +10,11 @@ model checking, and R22 is a fault found by the testbench in the RTL. The
 specification states the rule that settles each one. Rows R25 to R29 are
 faults of the physical flow and the bench found by sign-off's whole runs of
 the top, fixed in the flow or the bench with the RTL unchanged, and covered by
-a run.
+a run; R30 to R32 are of the same kind, found while closing release 1.0.
+Rows R33 to R37 are weaknesses of release 1.0's layout and hand-off views,
+read from its records and mended in release 1.1 with the RTL and the bench
+unchanged; each is covered by the development build R13 and by R14, the
+closing pass of release 1.1. R38 is a fault of that closing pass.
 
 Testbench runs are named as selected by ``+test=NAME``, and the specification
 lists what each run contains. The window-protocol and pipeline models are the
@@ -355,7 +359,9 @@ not been run is marked as such.
        domain's tree, so a hop crosses at the lowest branch its two flops
        share. ``make scan-hops-LEVEL`` reports each hop's hold slack at FF in
        shift mode before repair.
-     - R13, ``make scan-hops-lro_slice`` and ``make measure``
+     - R13, ``make scan-hops-lro_slice``; R14, ``make measure`` (72 of the
+       slice's 1,198 hold buffers and 126 of the top's 1,289 on scan hops)
+       and the scan flush of both routed netlists
    * - R34
      - The slice's hold margin of 5 ps had been set from flat timing, not
        from the change between the repair's wire estimate and the routed
@@ -365,7 +371,8 @@ not been run is marked as such.
        database, and 1% of the endpoints within 50 ps of hold lost more than
        7.0 ps from the global-route estimate. Hold is repaired with 7 ps in
        hand.
-     - R13, hold of every endpoint at FF on R12's ``grt.odb`` and ``final.odb``
+     - R13, hold of every endpoint at FF on R12's ``grt.odb`` and ``final.odb``;
+       R14, slice hold +0.9 ps at FF in sign-off
    * - R35
      - The slice abstract drew its obstructions to 94.793 um, past the
        outline's 94.77 um, because ``write_abstract_lef -bloat_occupied_layers``
@@ -373,7 +380,8 @@ not been run is marked as such.
      - low
      - The abstract is clipped to its outline when written, and ``make views``
        refuses an abstract with a shape outside it.
-     - R13, ``flow/views/lef_outline.py`` on R12's and R13's abstracts
+     - R13, ``flow/views/lef_outline.py`` on R12's and R13's abstracts; R14,
+       ``make views`` inside ``make signoff``
    * - R36
      - The hand-off views gave no scan chain description, so pattern
        generation across the slices had to trace the netlists again.
@@ -381,7 +389,7 @@ not been run is marked as such.
      - ``make views`` writes each level's chains (clock, ports, length,
        parity and order), traced from the routed database, and the top's
        chains through the slices name the slice's own chain.
-     - R13, ``make views``
+     - R13 and R14, ``make views``
    * - R37
      - The top's worst clock pin read 59.8 ps at TT against 60 ps, on a
        BUFx12 leaf of nine spine registers that the routed ECO left alone
@@ -389,4 +397,14 @@ not been run is marked as such.
      - low
      - The top's clock stage upsizes leaf drivers over 55 ps at SS on
        placement wires, and the routed ECO's bound is 72 ps at SS.
-     - R13, ``clocks`` at the top
+     - R13 and R14, ``clocks`` at the top (51.3 ps at TT)
+   * - R38
+     - The closing pass of release 1.1 ran ``make model`` beside ``make
+       signoff`` on a machine without ``rumur``; the models stopped at once
+       and the command ended with exit status 2 although the sign-off, the
+       own checks and the views all ended without error.
+     - low
+     - ``make deps`` installs the Debian packages that the closing pass needs
+       beyond CI's (``rumur``, ``iverilog``), and the README's closing pass
+       starts with it.
+     - R14, ``make model`` after ``make deps`` on the pass's clone

@@ -10,17 +10,17 @@ core clock ``clk`` runs at 1.25 ns and the register-ring clock ``ring_clk`` at
 5.0 ns. Signals leave the block only at its west and east edges, and its
 supply comes from a VDD and VSS bump array over its whole area.
 
-The layout of release 1.0 is that of run R12, recorded in
-``runs/r12_release.rst`` ("R12 Ring clock taps, flat timing met, closing
-pass"). R12 rebuilt the slice of run R10 with identical databases, so the
-slice's figures are R10's, recorded in
-``runs/r10_register_keeping_synthesis.rst`` ("R10 Synthesis that keeps every
-register, second pass", section "Slice"). R12's top has the floorplan,
-placement and scan chains of run R11 (``runs/r11_closure.rst``, "R11 Closure
-of the top on the routed slice") and differs from it from the clock tree on,
-so tables of placement, pins and chains name R11 and hold for R12. The
-floorplan, the pins, the supply grid and the bump array are unchanged since
-R10. Every measured figure names its run. Periods and port budgets are those of the constraints in
+The layout of release 1.1 is that of run R14, recorded in
+``runs/r14_release.rst`` ("R14 Release 1.1 closing pass"). R14 rebuilt the
+databases of the development build R13 (``runs/r13_scan_order.rst``, "R13
+Scan chains along the clock tree") byte for byte, so the reasons for the
+changes since release 1.0 are recorded there. Release 1.0 is the layout of
+run R12 (``runs/r12_release.rst``). The slice's floorplan and placement are
+byte for byte those of R10 and R12; the floorplan scripts, the pins, the
+supply grid and the bump array are unchanged since R10, so the tables of
+slice copies, pins and grid name the run that first recorded them (R10, or
+R11's first pass at the top) and hold for R14. The top was placed again in
+R14 on the slice's clipped abstract. Every measured figure names its run. Periods and port budgets are those of the constraints in
 ``constraints/``, and the bump array is that of ``flow/lro_top/bump_map.csv``.
 The ports, data formats and handshakes are given in doc/interface.rst
 ("Chipata-LRO interface", section "Ports"), and the reasons behind the
@@ -37,9 +37,10 @@ its source and its SHA-256 digest. The sessions' logs go to
 ``build/views/work/``, which is no view. The build root is chosen with
 ``VIEWS_BUILD`` (``build`` by default). The target stops when an input is
 missing, when the slice's views are older than the database they describe, or
-when a session fails. The views of release 1.0 were written from the
-databases of R12's closing pass; their manifest, with each file's digest, is
-in ``runs/r12/views_manifest.txt``.
+when a session fails. The views of release 1.1 were written by R14's
+closing pass from its databases; their manifest, with each file's digest, is
+in ``runs/r14/views_manifest.txt`` (release 1.0's in
+``runs/r12/views_manifest.txt``).
 
 .. list-table:: Views of one level (``LEVEL`` is ``lro_top`` or ``lro_slice``)
    :header-rows: 1
@@ -391,11 +392,11 @@ the slice's own drop to the top's drop at each slice position. The SRAMs are
 taken at fixed figures (2.0 mW for each 64 x 256 and 256 x 64 macro, 0.8 mW
 for the 32 x 46 macro), so every figure below is an estimate.
 
-The table holds the figures of R12's closing pass (``runs/r12/own_checks.txt``).
-They differ from those of R10 and R11 in the third decimal only, and the
-worst figure of each rail is the same in per cent.
+The table holds the figures of R14's closing pass (``runs/r14/own_checks.txt``).
+Release 1.0 (R12) read 1.244% on VDD at ``g_slice[7].u_slice`` and 1.172% on
+VSS at ``g_slice[0].u_slice``; release 1.1 draws less power in both levels.
 
-.. list-table:: Static IR drop at 1.25 times peak power, supply 0.7 V, limit 21.00 mV (3%) a rail (R12, estimate)
+.. list-table:: Static IR drop at 1.25 times peak power, supply 0.7 V, limit 21.00 mV (3%) a rail (R14, estimate)
    :header-rows: 1
    :widths: 24 10 14 14 14 12 12
 
@@ -408,129 +409,129 @@ worst figure of each rail is the same in per cent.
      - status
    * - ``g_slice[0].u_slice``
      - VDD
-     - 6.249
-     - 2.420
-     - 8.669
-     - 1.238%
+     - 6.079
+     - 2.413
+     - 8.492
+     - 1.213%
      - pass
    * - ``g_slice[1].u_slice``
      - VDD
-     - 5.092
-     - 2.420
-     - 7.512
-     - 1.073%
+     - 4.957
+     - 2.413
+     - 7.370
+     - 1.053%
      - pass
    * - ``g_slice[2].u_slice``
      - VDD
-     - 5.752
-     - 2.420
-     - 8.172
-     - 1.167%
+     - 5.600
+     - 2.413
+     - 8.013
+     - 1.145%
      - pass
    * - ``g_slice[3].u_slice``
      - VDD
-     - 6.231
-     - 2.420
-     - 8.651
-     - 1.236%
+     - 6.065
+     - 2.413
+     - 8.478
+     - 1.211%
      - pass
    * - ``g_slice[4].u_slice``
      - VDD
-     - 6.276
-     - 2.420
-     - 8.696
-     - 1.242%
+     - 6.106
+     - 2.413
+     - 8.519
+     - 1.217%
      - pass
    * - ``g_slice[5].u_slice``
      - VDD
-     - 5.169
-     - 2.420
-     - 7.589
-     - 1.084%
+     - 5.032
+     - 2.413
+     - 7.445
+     - 1.064%
      - pass
    * - ``g_slice[6].u_slice``
      - VDD
-     - 5.748
-     - 2.420
-     - 8.168
-     - 1.167%
+     - 5.596
+     - 2.413
+     - 8.009
+     - 1.144%
      - pass
    * - ``g_slice[7].u_slice``
      - VDD
-     - 6.290
-     - 2.420
-     - 8.710
-     - 1.244%
+     - 6.123
+     - 2.413
+     - 8.536
+     - 1.219%
      - pass
    * - ``g_slice[0].u_slice``
      - VSS
-     - 5.860
-     - 2.345
-     - 8.205
-     - 1.172%
+     - 5.700
+     - 2.284
+     - 7.984
+     - 1.141%
      - pass
    * - ``g_slice[1].u_slice``
      - VSS
-     - 4.328
-     - 2.345
-     - 6.673
-     - 0.953%
+     - 4.213
+     - 2.284
+     - 6.497
+     - 0.928%
      - pass
    * - ``g_slice[2].u_slice``
      - VSS
-     - 4.582
-     - 2.345
-     - 6.927
-     - 0.990%
+     - 4.460
+     - 2.284
+     - 6.744
+     - 0.963%
      - pass
    * - ``g_slice[3].u_slice``
      - VSS
-     - 5.703
-     - 2.345
-     - 8.048
-     - 1.150%
+     - 5.551
+     - 2.284
+     - 7.835
+     - 1.119%
      - pass
    * - ``g_slice[4].u_slice``
      - VSS
-     - 5.763
-     - 2.345
-     - 8.108
-     - 1.158%
+     - 5.607
+     - 2.284
+     - 7.891
+     - 1.127%
      - pass
    * - ``g_slice[5].u_slice``
      - VSS
-     - 4.308
-     - 2.345
-     - 6.653
-     - 0.950%
+     - 4.193
+     - 2.284
+     - 6.477
+     - 0.925%
      - pass
    * - ``g_slice[6].u_slice``
      - VSS
-     - 4.472
-     - 2.345
-     - 6.817
-     - 0.974%
+     - 4.353
+     - 2.284
+     - 6.637
+     - 0.948%
      - pass
    * - ``g_slice[7].u_slice``
      - VSS
-     - 5.616
-     - 2.345
-     - 7.961
-     - 1.137%
+     - 5.466
+     - 2.284
+     - 7.750
+     - 1.107%
      - pass
 
-The worst slice on VDD is ``g_slice[7].u_slice`` at 8.710 mV (1.244%), and on
-VSS ``g_slice[0].u_slice`` at 8.205 mV (1.172%). In R12 the
-analysis drew 18.461 mW in each slice and 4.903 mW in the top's own cells,
-both at 1.25 times. Sign-off's power for the slice in R10, which takes the
-SRAMs' power from their Liberty views, is 28.33 mW at TT, against 14.77 mW a
-slice in this analysis before the factor of 1.25. The method takes each slice
-as one node at the top, so the drop at its far pins is optimistic.
+The worst slice on VDD is ``g_slice[7].u_slice`` at 8.536 mV (1.219%), and on
+VSS ``g_slice[0].u_slice`` at 7.984 mV (1.141%). In R14 the analysis drew
+17.971 mW in each slice and 4.697 mW in the top's own cells, both at 1.25
+times. Sign-off's power for the slice in R14, which takes the SRAMs' power
+from their Liberty views, is 27.94 mW at TT, against 14.38 mW a slice in this
+analysis before the factor of 1.25. The method takes each slice as one node
+at the top, so the drop at its far pins is optimistic.
 
-Sign-off's own IR check passed at both levels. At the top, in R12 as in
-R11, it found 1.456% on VDD and 1.274% on VSS from the bumps to the slice
-pins, against the 1.8% share. At the slice, in R10, it found 0.507% on VDD and
-0.500% on VSS, against the 0.6% share.
+Sign-off's own IR check passed at both levels. At the top, in R14, it found
+1.436% on VDD and 1.256% on VSS from the bumps to the slice pins, against the
+1.8% share (R12: 1.456% and 1.274%). At the slice, in R14 as in R12, it
+found 0.507% on VDD and 0.500% on VSS, against the 0.6% share.
 
 Clocks
 ======
@@ -541,14 +542,15 @@ the top's tree is balanced against the routed slice's own insertion delay, so
 that the spine registers that talk to a slice see its tap plus that delay.
 Each tap feeds two groups, the column's registers and its clock gates, and
 each group sits behind a delay chain of its own that is sized to the column's
-target. In R12, as in R11, the register groups' chains have 4, 6, 6 and
+target. In R14, as in R11 and R12, the register groups' chains have 4, 6, 6 and
 6 stages in columns 0 to 3, and the clock-gate groups' chains 2 stages each.
 ``ring_clk`` has a small tree of its own at each level. At the top, the two
 slices of a column take ``ring_clk`` from a tap of their own at the spine
 between their pins, as they take ``clk``, fed from a leaf of the top's
 ``ring_clk`` tree with a repeater every 60 um (since R12). The slices'
-``ring_clk`` pins then see 15 to 17 ps of slew at FF, and their ``clk`` pins
-21 to 28 ps. Clock gates are ASAP7
+``ring_clk`` pins then saw 15 to 17 ps of slew at FF in R12, and their
+``clk`` pins 21 to 28 ps (``runs/r12/flat_ring_path_r12.txt``; not measured
+again in R14). Clock gates are ASAP7
 ICG cells whose test enable is ``scan_en``.
 
 .. list-table:: Clocks at the top pins
@@ -571,7 +573,7 @@ ICG cells whose test enable is ``scan_en``.
 Every clock and mode has 40 ps of setup and 10 ps of hold uncertainty, and
 cells and nets are derated by 5% early and late.
 
-.. list-table:: Mean insertion delay and skew over the register clock pins (``make measure``, top R12, slice R10 and R12)
+.. list-table:: Mean insertion delay and skew over the register clock pins (``make measure``, R14)
    :header-rows: 1
    :widths: 16 16 12 14 20 22
 
@@ -585,56 +587,60 @@ cells and nets are derated by 5% early and late.
      - ``clk``
      - SS
      - 6,339
-     - 592.5
-     - 46.3
+     - 587.6
+     - 42.1
    * - top
      - ``clk``
      - FF
      - 6,339
-     - 371.4
-     - 37.9
+     - 367.5
+     - 29.9
    * - top
      - ``ring_clk``
      - SS
      - 180
-     - 384.4
-     - 73.7
+     - 395.7
+     - 58.0
    * - top
      - ``ring_clk``
      - FF
      - 180
-     - 243.8
-     - 21.9
+     - 255.5
+     - 6.0
    * - slice
      - ``clk``
      - SS
      - 7,360
-     - 252.2
-     - 62.8
+     - 251.1
+     - 67.0
    * - slice
      - ``clk``
      - FF
      - 7,360
-     - 146.4
-     - 36.9
+     - 145.9
+     - 38.5
    * - slice
      - ``ring_clk``
      - SS
      - 345
-     - 173.6
-     - 7.3
+     - 173.3
+     - 8.0
    * - slice
      - ``ring_clk``
      - FF
      - 345
-     - 99.2
-     - 7.9
+     - 98.9
+     - 7.4
+
+In release 1.0 (R12) the top's ``clk`` read 592.5 and 371.4 ps of insertion
+with 46.3 and 37.9 ps of skew at SS and FF, and the slice's 252.2 and 146.4
+ps with 62.8 and 36.9 ps.
 
 The top's figures leave out the slices' own registers. Sign-off checks the
 skew of the top's port registers about the mean arrival of their clock, and
 the clock slew at TT.
 
-.. list-table:: Clock checks of the top's sign-off (R12)
+.. list-table:: Clock checks of the top's sign-off (R14)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -644,16 +650,21 @@ the clock slew at TT.
      - bound
    * - port skew, ``clk``, 512 port registers
      - SS
-     - 21.0 ps
+     - 27.8 ps
      - 62.5 ps
    * - port skew, ``ring_clk``, 17 port registers
      - SS
-     - 51.9 ps
+     - 40.7 ps
      - 250 ps
    * - clock slew, 6,519 clock pins
      - TT
-     - 59.8 ps
+     - 51.3 ps
      - 60 ps
+
+Release 1.0 (R12) read 21.0 ps, 51.9 ps and 59.8 ps. The top's clock stage
+now upsizes each leaf driver whose sinks read over 55 ps of slew at SS on
+placement wires, and the worst pin, ``east_seg_desc[13]/CLK``, went from
+59.8 to 51.3 ps.
 
 Resets
 ======
@@ -714,7 +725,7 @@ arrives at the register nearest the mean arrival of that clock inside the top
 (OpenSTA's ``-reference_pin``, set by ``at_mean_arrival``). The top's insertion
 delay is therefore not part of the budget, and the DPU's registers at the
 other end of a port are taken to be clocked in step with the top's mean
-arrival (``clk`` 592.5 ps at SS and 371.4 ps at FF in R12).
+arrival (``clk`` 587.6 ps at SS and 367.5 ps at FF in R14).
 The constraints assume a BUFx4_ASAP7_75t_R driving every input and 10 fF on
 every output.
 
@@ -799,7 +810,7 @@ each slice s as chains 8 + 12 s to 8 + 12 s + 11. Every flop inverts the
 chain once (QN to the next scan input), so a chain of odd length returns its
 input inverted.
 
-.. list-table:: Scan chains (top R11 first pass, slice R10)
+.. list-table:: Scan chains (R14, lengths as in R10 and R11)
    :header-rows: 1
    :widths: 30 18 18 16 18
 
@@ -839,8 +850,26 @@ input inverted.
      - odd
      - 345 a slice
 
-The top's own chain lengths are those of the scan chain report of R11's first
-pass, which are the same as in R10, and the slice's those of its R10 build.
+The lengths are those of the stitch stage's report of R14
+(``build/LEVEL/reports/scan_chains.txt``), the same as release 1.0's. The
+report also counts, for each domain, the leaves of its tree, the hops that
+change leaf, how many of them go to a sibling leaf, and how many capture on a
+flop that is clocked later at FF than the one that launches. In R14 the
+slice's ``clk`` chains visit 922 leaves and change leaf 921 times, 676 of them
+to a sibling, and the latest such capture is 18.9 ps later; the top's visit
+782 leaves. The top's ``ring_clk`` chain crosses once from the register tree
+into the counters' gated shadow tree, which is clocked up to 92.9 ps later,
+so a few of its hops keep hold buffers. Scan wire, with the port
+connections, is 27.1 mm in the slice (10.2 mm in release 1.0) and 23.9 mm in
+the top's own chains.
+
+``make scan-hops-LEVEL`` reports the hold slack at FF in shift mode of every
+scan hop on the database after the tree and the chains and before hold
+repair, split by hops whose two flops share a clock leaf and hops that cross
+leaves. ``make measure`` counts the hold buffers of the routed level by the
+class of endpoint they serve. In R14 the slice has 72 on scan hops of its
+1,198 and the top 126 of its 1,289 (release 1.0: 4,880 of 5,804 and 4,794 of
+6,135).
 
 .. list-table:: Test modes
    :header-rows: 1
@@ -867,8 +896,8 @@ slice netlist linked in Icarus. It drives both clocks from one 10 ns clock
 with ``scan_en`` and ``test_mode`` at 1 and both resets high, shifts a random
 stream 64 bits longer than the longest chain through every chain, and compares
 each ``scan_out`` with its chain's length and parity. All 104 chains passed in
-970 shift cycles in R12, as in R10 and R11. The slice's own run passed its 12
-chains in 734 shift cycles in R12, as in R10.
+970 shift cycles in R14, as in R10 to R12. The slice's own run passed its 12
+chains in 734 shift cycles in R14, as in R10 and R12.
 
 Register ring
 =============
@@ -886,12 +915,12 @@ kinds in section "Registers" (subsections "Slice node", "Top node",
 Open items
 ==========
 
-Both levels pass their whole sign-off runs and their release runs in R12's
+Both levels pass their whole sign-off runs and their release runs in R14's
 closing pass, ``signoff/pending`` is empty, and the project's own checks
-pass, so the design is signed off (release 1.0). The results of R12 are
+pass, so the design is signed off (release 1.1). The results of R14 are
 these:
 
-.. list-table:: Results of R12
+.. list-table:: Results of R14
    :header-rows: 1
    :widths: 32 68
 
@@ -904,16 +933,16 @@ these:
      - slice SIGNOFF PASS, 29 checks passed; top SIGNOFF PASS, 31 checks
        passed
    * - sign-off, setup at SS
-     - slice +4.1 ps, top +82.1 ps
+     - slice +15.2 ps, top +98.0 ps
    * - sign-off, hold at SS, TT and FF
-     - top +23.0, +14.8 and +7.2 ps; slice +16.1, +6.5 and +0.4 ps
+     - top +11.5, +13.7 and +7.6 ps; slice +20.5, +10.2 and +0.9 ps
    * - sign-off, port skew at SS and clock slew at TT
-     - top 21.0 ps against 62.5 ps, 59.8 ps against 60 ps
+     - top 27.8 ps against 62.5 ps, 51.3 ps against 60 ps
    * - sign-off, gate-level bench
      - 20 of 20 runs pass at each level
    * - ``make flat-timing``
-     - setup met at SS with +4.1 ps on a path inside a slice, hold met with
-       +17.3 ps at SS and +1.1 ps at FF
+     - setup met at SS with +15.2 ps on a path inside a slice, hold met with
+       +11.5 ps at SS and +4.8 ps at FF
    * - ``make fourstate-lro_top`` and ``make scan-flush-lro_top``
      - pass, 104 chains
    * - ``make latency``
@@ -922,9 +951,11 @@ these:
    * - ``make model``
      - the window protocol, pipeline safety and pipeline liveness models pass
 
-Margins are thin in three places: the slice's setup (+4.1 ps), flat hold at
-FF inside the slices (+1.1 ps) and the top's clock slew at TT (59.8 ps
-against 60 ps).
+The thinnest margins are the slice's hold at FF in shift mode (+0.9 ps, a
+path from the ``scan_in[9]`` port into its chain's first flop) and the top's
+slew at SS (317.6 ps against 320 ps on a slice's ``ring_in[12]`` pin).
+Release 1.0's thin margins, the slice's setup (+4.1 ps), flat hold at FF
+(+1.1 ps) and the top's clock slew at TT (59.8 ps), are wider in release 1.1.
 
 The following are not checked by any recorded run, or hold only as stated.
 
@@ -936,7 +967,7 @@ The following are not checked by any recorded run, or hold only as stated.
   (specification, section "Flow cache").
 * The kit has no antenna rules, so antennas are not checked.
 * Sign-off runs DRC on a sample of windows, 36 of 150 at the slice and 272
-  of 1,357 at the top (R12, as in R10 and R11).
+  of 1,357 at the top (R14, as in R10 to R12).
 * The slice's RTL proof left 121 of 24,437 compare points to random
   simulation (R10).
 * The IR figures rest on the SRAMs' fixed power figures and sign-off's power

@@ -156,6 +156,19 @@ at the corner given; a dash is a figure that the run did not reach.
      - both clean (routing, drc, lvs)
      - 5,330 / 4,332
      - r13_scan_order.rst
+   * - R14
+     - 8712c58
+     - release 1.1 closing pass: ``make -j2 signoff model THREADS=8
+       SIGNOFF_FLAGS=--record`` on a clean checkout, ended with exit 0 by
+       itself, views included; R13's databases byte for byte; SIGNOFF PASS at
+       both levels in the whole and the release runs
+     - +15.2 / +98.0
+     - 0 / 0
+     - slice +0.9 at FF; top +7.6 at FF; flat +4.8 at FF
+     - none
+     - both clean (routing, drc, lvs)
+     - 5,330 / 4,332
+     - r14_release.rst
 
 The bench runs of the same commit (``signoff run ... --only lock,design,bench,coverage``)
 passed at both levels, with ``bench_accept_pct`` 100 and line and branch coverage
@@ -164,5 +177,6 @@ above 90%.
 R05 (``r05_own_checks.rst``) records the project's own checks failing once on bad
 inputs.
 
-``runs/signoff.csv`` holds the main figures of both levels of R12's closing pass, and is
-written by ``signoff run signoff/NAME.toml --record``, not by hand.
+``runs/signoff.csv`` holds the main figures of both levels of R14's closing pass
+(release 1.1), and is written by ``signoff run signoff/NAME.toml --record``, not by
+hand. Release 1.0's figures (R12) are in the same file at commit 3a61886.

@@ -4,34 +4,34 @@ lro_slice,bench_cycles,18466
 lro_slice,bench_latency_cycles,25
 lro_slice,bench_offer_cycles,4096
 lro_slice,bench_stream_stall_cycles,32
-lro_slice,cell_area_um2,5708.07
+lro_slice,cell_area_um2,5329.82
 lro_slice,core_area_um2,13431.1
 lro_slice,die_area_um2,13469.5
 lro_slice,excepted_endpoints,984
 lro_slice,exceptions,13
-lro_slice,hold_slack_ns,0.000428
+lro_slice,hold_slack_ns,0.000897
 lro_slice,max_delays_ns,1.25
 lro_slice,period_ns,1.25
-lro_slice,power_mw,28.3294
-lro_slice,setup_slack_ns,0.004055
+lro_slice,power_mw,27.9374
+lro_slice,setup_slack_ns,0.015237
 lro_slice,synth_cells,28953
 lro_slice,timed_endpoints,32850
-lro_slice,wire_length_um,207584
+lro_slice,wire_length_um,218030
 lro_top,bench_accept_pct,100
 lro_top,bench_cycles,18466
 lro_top,bench_latency_cycles,25
 lro_top,bench_offer_cycles,4096
 lro_top,bench_stream_stall_cycles,32
-lro_top,cell_area_um2,4747.66
+lro_top,cell_area_um2,4332.32
 lro_top,core_area_um2,127796
 lro_top,die_area_um2,131276
 lro_top,excepted_endpoints,902
 lro_top,exceptions,21
-lro_top,hold_slack_ns,0.007241
+lro_top,hold_slack_ns,0.007565
 lro_top,max_delays_ns,1.25
 lro_top,period_ns,1.25
-lro_top,power_mw,230.558
-lro_top,setup_slack_ns,0.08206
+lro_top,power_mw,227.257
+lro_top,setup_slack_ns,0.097967
 lro_top,synth_cells,16862
 lro_top,timed_endpoints,29110
-lro_top,wire_length_um,418725
+lro_top,wire_length_um,424855

@@ -8,49 +8,76 @@ two per 256-bit beat. It is implemented in ASAP7 at 800 MHz on two levels, `lro_
 and eight copies of the hardened `lro_slice`, each slice with its own flow cache,
 window-state macro and slot banks.
 
-![Routed top of run R12: eight slices in two rows along the spine, supply nets left out](runs/images/r12_lro_top_routed.png)
+![Routed top of run R14: eight slices in two rows along the spine, supply nets left out](runs/images/r14_lro_top_routed.png)
 
-The picture is the routed top of run R12 without its supply nets: eight
-slices in two rows of four, with the dispatch spine and the merge chain
-between them. The routed slice is in `runs/images/r10_lro_slice_routed.png`
-(run R10, which R12 rebuilt with identical databases).
+The picture is the routed top of run R14, the closing pass of release 1.1,
+without its supply nets: eight slices in two rows of four, with the dispatch
+spine and the merge chain between them. The routed slice of the same pass is
+in `runs/images/r14_lro_slice_routed.png`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of run R12, built from commit 22faf1f by one
+Release 1.1 is the layout of run R14, built from commit 8712c58 by one
 `make -j2 signoff model THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout
-with an empty build folder (`runs/r12_release.rst`). Both levels end in
-SIGNOFF PASS in that whole run and in a release run (`--release`), the
-project's own checks pass, the models pass, and `signoff/pending` is empty,
-so the design is signed off. The pass's last step, the hand-off views,
-stopped on a race between two of its sessions under `make -j2`; commit
-191d95c mended it, and `make views` then wrote all 23 views from the pass's
-databases. The pass rebuilt R10's slice, and the top of an earlier build of
-the same commit, with identical databases, netlists and DEF (the GDS and SPEF
-files differ only in their time stamps), and sign-off's record check compares
-each new whole run with `runs/signoff.csv`. R12 moved the slices' `ring_clk` pins onto
-taps at the spine, which cured the last flat timing miss of R11 (hold 3.6 ps
-short at FF inside two slices, now +1.1 ps). What stays open is listed under
-"Open" below; none of it is a sign-off row.
+with an empty build folder (`runs/r14_release.rst`). Its `signoff` target ran
+to its end with no error and no step finished by hand: both levels to GDS,
+their whole sign-off runs, the project's own checks and all 25 hand-off
+views. The command's exit status was 2 all the same, because its `model`
+target stopped at once on a machine without `rumur`; after `make deps`
+installed it, `make model` passed on the same clone.
+Both levels end in SIGNOFF PASS in that pass and in a release run
+(`--release`), the project's own checks and the models pass, and
+`signoff/pending` is empty, so the design is signed off. The pass wrote
+`runs/signoff.csv`. Commits after 8712c58 change no layout and no flow
+step: they add the run record, the documents and the Makefile's `deps`
+target.
 
-| target | specification | measured (R12) |
+Release 1.1 keeps the function, the outline and the specification of release
+1.0. Each level's scan chains are stitched after its clock tree, in a
+depth-first walk of the tree, so that flops on one clock leaf stay together;
+hold repair keeps 7 ps in hand at the slice, set from the measured change
+between the repair's wire estimate and the routed wires; setup repair at
+global route keeps 10 ps in hand; the top's clock stage upsizes slow leaf
+drivers; the slice abstract lies inside its outline; and the hand-off views
+add a scan chain description of each level. The cause and the development
+build are in `runs/r13_scan_order.rst` (R13); R14 rebuilt R13's databases
+byte for byte.
+
+| target | specification | measured (R14) |
 |---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns with 5% OCV and 40 ps uncertainty | slice +4.1 ps; top +82.1 ps; flat, top with all slice netlists, +4.1 ps |
-| hold, 10 ps uncertainty | no violation | slice +0.4 ps at FF; top +7.2 ps at FF, +14.8 ps at TT, +23.0 ps at SS; flat +1.1 ps at FF, +17.3 ps at SS |
-| port skew at SS | at most 62.5 ps (`clk`) | slice 31.4 ps; top 21.0 ps |
-| clock slew at TT | at most 60 ps | slice 44.7 ps; top 59.8 ps |
-| slew | at most 320 ps | slice 305.5 ps; top 291.1 ps at SS |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns with 5% OCV and 40 ps uncertainty | slice +15.2 ps; top +98.0 ps; flat, top with all slice netlists, +15.2 ps |
+| hold, 10 ps uncertainty | no violation | slice +0.9 ps at FF (shift mode, from `scan_in[9]`), +4.8 ps at FF in func mode; top +7.6 ps at FF, +13.7 ps at TT, +11.5 ps at SS; flat +4.8 ps at FF, +11.5 ps at SS |
+| port skew at SS | at most 62.5 ps (`clk`) | slice 30.8 ps; top 27.8 ps |
+| clock slew at TT | at most 60 ps | slice 49.6 ps; top 51.3 ps |
+| slew | at most 320 ps | slice 302.5 ps; top 317.6 ps at SS |
 | ring clock | 5.0 ns | met at both levels and flat |
 | input acceptance in the workload run | at least 95% of offered cycles | 100.00% |
 | latency from slice input to bitmap | at most 7 cycles | 6 cycles for each of 17 segments (`make latency`) |
-| slice utilization | 56% of the scan-inserted netlist | 55.92% at the floorplan (outline 142.128 x 94.770 um); 64.77% routed, with the tree and about 5,800 hold buffers |
-| SLVT share of cells | at most 32% | slice 14.4% at synthesis, 8.37% routed; top 18.9% at synthesis, 11.45% routed |
+| slice utilization | 56% of the scan-inserted netlist | 55.92% at the floorplan (outline 142.128 x 94.770 um); 60.48% routed, with the tree and 1,198 hold buffers |
+| SLVT share of cells | at most 32% | slice 14.4% at synthesis, 9.68% routed; top 18.9% at synthesis, 14.15% routed |
 | channels between slices | at most 10 um | 4.32 um |
-| cells | about 24,000 a slice, 15,000 at the top | 28,953 a slice and 16,862 at the top at synthesis |
+| cells | about 24,000 a slice, 15,000 at the top | 28,953 a slice and 16,862 at the top at synthesis; 31,451 a slice and 22,610 at the top routed |
 | SRAMs | 56 at 32 windows | 40 at 16 windows (R01) |
-| scan | chains of one domain, at most 1,000 flops | slice 11 chains of 669 or 670 flops and one of 345; top 104 chains in all with the slices'; flush passes on both routed netlists |
-| static IR drop at 1.25 x peak | at most 3% per rail | 1.244% (VDD, `g_slice[7]`) and 1.172% (VSS, `g_slice[0]`) at the worst slice position, slice and top grids together (an estimate, own check); sign-off 1.456% and 1.274% from the bumps to the slice pins against its 1.8% share, 0.507% inside the slice against 0.6% |
+| scan | chains of one domain, at most 1,000 flops | slice 11 chains of 669 or 670 flops and one of 345; top 104 chains in all with the slices'; ordered along the clock tree; flush passes on both routed netlists |
+| static IR drop at 1.25 x peak | at most 3% per rail | 1.219% (VDD, `g_slice[7]`) and 1.141% (VSS, `g_slice[0]`) at the worst slice position, slice and top grids together (an estimate, own check); sign-off 1.436% and 1.256% from the bumps to the slice pins against its 1.8% share, 0.507% inside the slice against 0.6% |
 | sign-off | SIGNOFF PASS at both levels | slice: PASS, 28 checks in the whole run, 29 in the release run; top: PASS, 30 checks in the whole run, 31 in the release run |
+
+### Release 1.0 against release 1.1
+
+| figure | release 1.1 target | release 1.0 (R12) | release 1.1 (R14) |
+|---|---|---|---|
+| hold buffers on scan hops, slice | at most 488 | 4,880 | 72 (of 1,198 hold buffers; 5,804 in 1.0) |
+| hold buffers on scan hops, top own cells | at most 479 | 4,794 | 126 (of 1,289; 6,135 in 1.0) |
+| routed slice utilization | reported | 64.77% (36,362 cells) | 60.48% (31,451 cells) |
+| power, slice / top (sign-off, same bench activity) | lower than 1.0 | 28.329 / 230.56 mW | 27.937 / 227.26 mW |
+| own IR per rail at 1.25 x peak | no higher than 1.0 | 1.244% VDD, 1.172% VSS | 1.219% VDD, 1.141% VSS |
+| slice setup and flat setup at SS | more than +4.1 ps | +4.1 / +4.1 ps | +15.2 / +15.2 ps |
+| hold at FF, slice / top / flat | met | +0.4 / +7.2 / +1.1 ps | +0.9 / +7.6 / +4.8 ps |
+| top clock slew at TT | at most 57 ps | 59.8 ps | 51.3 ps |
+
+Every other row of the target table stays met. The cost of the new order is
+scan wire: 27.1 mm in the slice against 10.2 mm, and the slice's global-route
+wire grew 2.8% with no overflow.
 
 ### Open
 
@@ -58,72 +85,28 @@ short at FF inside two slices, now +1.1 ps). What stays open is listed under
   nearest 24,000 cells a slice), which makes the slice 20% larger than the
   estimate and gives 40 SRAMs rather than 56; `runs/r01_window_count.rst` has
   the trial.
-- Release 1.0's margins are thin in places: the slice's setup (+4.1 ps),
-  flat hold at FF inside the slices (+1.1 ps) and the top's clock slew at TT
-  (59.8 ps against 60 ps). R13 shows wider ones (above); they stand once the
-  release 1.1 pass confirms them.
-- The slice's worst hold in R13 is a shift-mode path from `scan_in[9]` into
-  its chain's first flop (+0.9 ps at FF), a port budget that the new order
-  did not change.
-- In release 1.0 the slice's scan chains are ordered by location before the
-  tree, and scan hops take 4,880 of its 5,804 hold buffers; the slice's
-  abstract (LEF) draws its obstruction up to 94.793 um, past its 94.770 um
-  outline. Both are mended on `main` for release 1.1 (above).
+- The slice's worst hold is a shift-mode path from `scan_in[9]` into its
+  chain's first flop (+0.9 ps at FF), a port budget that the new order did
+  not change. The top's worst slew at SS is 317.6 ps against 320 ps, on a
+  slice's `ring_in[12]` pin.
+- The top's `ring_clk` chain still crosses once from the register tree into
+  the counters' gated shadow tree, which is clocked up to 93 ps later at FF,
+  so a few of its hops keep hold buffers.
 - Extraction inside an OpenROAD session rewrites the wires of the database in
   that session, so the flow extracts only in sessions that save nothing, and
-  the routed ECO of the top routes every net again (43 minutes in R12).
+  the routed ECO of the top routes every net again.
 - What sign-off and the own checks do not cover is listed in
   doc/integration.rst, section "Open items".
 
-Commits after 22faf1f change no layout: 191d95c mends the views step,
-39757fa moves a repeated loop of the top's clock stage into a procedure (the
-stage, run again on the same inputs, writes the same database), and e47062a
-corrects a comment of the kit file on the fast corner's temperature. A rerun
-of `make -j2 signoff` on the pass's build showed the top's sign-off starting
-before the slice's had judged its GDS again; ee19ffc orders them, and the
-top's whole run then passed again (`runs/r12_release.rst`).
+### Release 1.0
 
-## Toward release 1.1
-
-Since commit 3a61886 the flow on `main` is that of the coming release 1.1,
-and it no longer builds release 1.0's layout. Each level's scan chains are
-stitched after its clock tree, in a depth-first walk of the tree, which keeps
-hold repair off almost every scan hop; hold repair keeps 7 ps in hand at the
-slice, from the change measured between the repair's wire estimate and the
-routed wires; setup repair at global route keeps 10 ps in hand; the top's
-clock stage upsizes slow leaf drivers; the slice abstract is clipped to its
-outline; and `make views` adds a scan chain description of each level.
-`make scan-hops-<level>` and `make hold-gap-<level>` report the figures that
-set these. Run R13 (`runs/r13_scan_order.rst`) is the development build of
-this flow, built from commit 278005f stage by stage in a working build
-folder, not the release pass.
-
-| figure | release 1.1 target | release 1.0 (R12) | R13 development build |
-|---|---|---|---|
-| hold buffers on scan hops, slice | at most 488 | 4,880 | 72 (of 1,198 hold buffers) |
-| hold buffers on scan hops, top own cells | at most 479 | 4,794 | 126 (of 1,289) |
-| routed slice utilization | reported | 64.77% | 60.48% (31,451 cells, 36,362 before) |
-| power, slice / top (sign-off) | lower than 1.0 | 28.329 / 230.56 mW | 27.937 / 227.26 mW |
-| own IR per rail at 1.25 x peak | no higher than 1.0 | 1.244% VDD, 1.172% VSS | 1.219% VDD, 1.141% VSS |
-| slice setup and flat setup at SS | more than +4.1 ps | +4.1 / +4.1 ps | +15.2 / +15.2 ps |
-| hold at FF, slice / top / flat | met | +0.4 / +7.2 / +1.1 ps | +0.9 / +7.6 / +4.8 ps |
-| top clock slew at TT | at most 57 ps | 59.8 ps | 51.3 ps |
-
-Every check of both levels' sign-off on R13 passes except `record`, which
-compares the run with release 1.0's figures in `runs/signoff.csv` (cell area
-and wire length differ, as expected), and the top's `levels`, which reads
-the slice run's verdict. The scan flush and the four-state check pass on
-both routed netlists. The release pass rewrites `runs/signoff.csv` with
-`--record`. Release 1.1 itself, one clean-checkout `make signoff` that ends
-without a step by hand followed by the release runs, has not been run yet,
-so the R13 figures are those of a development build and the design as signed
-off is still release 1.0.
-
-Release 1.0 is rebuilt from its own commit: check out 3a61886 (whose layout is
-that of 22faf1f, with the later fixes to the views step and the sign-off
-order), link an empty build folder and run `make -j2 signoff model THREADS=8
-SIGNOFF_FLAGS=--record`. R13 rebuilt R12's slice from that commit with eight
-threads and measured the same 36,362 cells and 5,804 hold buffers.
+Release 1.0 is the layout of run R12 (`runs/r12_release.rst`), built from
+commit 22faf1f. The flow on `main` no longer builds it. To rebuild it, check
+out 3a61886 (whose layout is that of 22faf1f, with the later fixes to the
+views step and the sign-off order), link an empty build folder and run
+`make -j2 signoff model THREADS=8 SIGNOFF_FLAGS=--record`. R13 rebuilt R12's
+slice from that commit with eight threads and measured the same 36,362 cells
+and 5,804 hold buffers. Its figures are in `runs/signoff.csv` at 3a61886.
 
 ## RTL freeze
 
@@ -140,7 +123,8 @@ The project needs the `signoff` command installed on the machine, which is its
 sign-off, and OpenROAD, OpenSTA, Yosys (with `read_slang`), Verilator, KLayout,
 Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model`
 also needs rumur (Debian package `rumur`) and a C compiler, and the scan flush
-and four-state runs need Icarus Verilog (Debian package `iverilog`).
+and four-state runs need Icarus Verilog (Debian package `iverilog`); `make
+deps` installs both (as root).
 
 ## Commands
 
@@ -150,8 +134,9 @@ and four-state runs need Icarus Verilog (Debian package `iverilog`).
 | `make synth` | synthesizes the slice and the top into `build/<level>/synth.v` |
 | `make place` | floorplan, power grid and placement of both levels; the top's needs the routed slice's views |
 | `make route-<level>`, `make final-<level>`, `make gds-<level>` | detailed routing, fill and the final database, and the merged GDS of one level |
+| `make deps` | installs the Debian packages that the closing pass needs beyond CI's (`rumur`, `iverilog`) |
 | `make model` | the Murphi models of the window protocol and the slice pipeline (outside CI, about six minutes) |
-| `make signoff` | every level to GDS, the whole sign-off of both levels, then the project's own checks and the hand-off views (outside CI); `make -j2 signoff model THREADS=8 SIGNOFF_FLAGS=--record` on an empty build folder is the closing pass, which records the figures in `runs/signoff.csv` (3.5 hours on eight threads in R12) |
+| `make signoff` | every level to GDS, the whole sign-off of both levels, then the project's own checks and the hand-off views (outside CI); `make -j2 signoff model THREADS=8 SIGNOFF_FLAGS=--record` on an empty build folder is the closing pass, which records the figures in `runs/signoff.csv` (3.5 hours on eight threads in R12, 3.9 hours in R14); run `make deps` first |
 | `make views` | hand-off views of both levels from their final databases into `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, scan chain description, bump picture), with a manifest in `build/views/README.txt` |
 | `make scan-hops-<level>` | hold slack at FF in shift mode of every scan hop before hold repair, split by hops on one clock leaf and hops across leaves (`build/<level>/reports/scan_hops.txt`) |
 | `make hold-gap-<level>` | hold at FF of every endpoint near it on the global-route estimate and on the routed, extracted database, and what routing took from each |
