@@ -15,7 +15,7 @@ COMMON_RTL := rtl/common/lro_pkg.sv \
 SLICE_RTL := $(COMMON_RTL) $(wildcard rtl/slice/*.sv)
 TOP_RTL := $(COMMON_RTL) $(wildcard rtl/top/*.sv)
 
-.PHONY: all synth synth-slice synth-top cells test lock bench-slice bench-top early-slice early-top model deps signoff
+.PHONY: all synth synth-slice synth-top cells test lock bench-slice bench-top bench-slice-eco bench-top-eco early-slice early-top model deps signoff
 
 all: synth
 
@@ -27,6 +27,7 @@ PHYSICAL_THREADS ?= $(THREADS)
 -include flow/measure/measure.mk
 -include flow/sta/sta.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 # slow-corner Liberty, unpacked for Yosys and ABC
 LIB_DIR := build/synth/lib
@@ -75,7 +76,8 @@ cells: synth
 	python3 flow/synth/cell_count.py build/lro_top/synth.v lro_top
 
 # continuous integration
-test: lock bench-top bench-slice early-slice early-top check-floorplan-lro_slice
+test: lock bench-top bench-slice early-slice early-top check-floorplan-lro_slice \
+    eco-cases-check bench-slice-eco bench-top-eco
 
 lock:
 	signoff lock
@@ -85,6 +87,13 @@ bench-top:
 
 bench-slice:
 	signoff run signoff/lro_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/checks/lro_slice_bench
+
+# release 1.2's benches on the patched copy
+bench-slice-eco: eco-src
+	signoff run signoff/lro_slice_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/checks/lro_slice_eco_bench
+
+bench-top-eco: eco-src
+	signoff run signoff/lro_top_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/checks/lro_top_eco_bench
 
 early-slice: build/lro_slice/place.odb
 	signoff run signoff/lro_slice.toml -j $(THREADS) --early build/lro_slice/place.odb --out build/checks/lro_slice_early
@@ -103,11 +112,18 @@ deps:
 	apt-get update
 	apt-get install -y rumur iverilog
 
-# every level to GDS and the whole sign-off, then the project's own checks and the views, outside CI;
-# SIGNOFF_FLAGS=--record makes it the recording pass. With make -j2 the slice's sign-off runs
-# while the top is built; the own checks read sign-off's outputs, so they come after it.
+# Release 1.2, outside CI: release 1.1 to GDS, the FLUSHES ECO on its routed slice, the sign-off of
+# both ECO configurations, the project's own checks on the ECO databases and the ECO's views.
+# SIGNOFF_FLAGS=--record makes it the recording pass. With make -j2 the slice ECO and its sign-off
+# run while the top is built; the own checks read sign-off's outputs, so they come after it.
 SIGNOFF_FLAGS ?=
 signoff:
+	$(MAKE) eco-runs
+	$(MAKE) eco-own-checks
+	$(MAKE) eco-views
+
+# release 1.1 alone: every level to GDS, its sign-off, own checks and views
+signoff-1.1:
 	$(MAKE) signoff-runs
 	$(MAKE) own-checks
 	$(MAKE) views
@@ -138,4 +154,4 @@ own-ir:
 	$(MAKE) ir IR_SLICE_POWER=build/signoff/lro_slice/power/instances.tsv \
 	  IR_TOP_POWER=build/signoff/lro_top/power/instances.tsv
 
-.PHONY: signoff-runs signoff-lock signoff-lro_slice signoff-lro_top own-checks latency own-ir
+.PHONY: signoff-1.1 signoff-runs signoff-lock signoff-lro_slice signoff-lro_top own-checks latency own-ir

@@ -657,8 +657,9 @@ Slice node
      - FLUSHES
      - r
      - 0
-     - window flushes, reasons 1 to 7, including flushes of an empty bitmap
-       (two flushes in one cycle count in consecutive cycles)
+     - window flushes of reasons 1 to 7 that queue a builder job (two in one
+       cycle count in consecutive cycles). A flush of an empty bitmap queues
+       no job and is not counted. Release 1.1 counted it too
    * - 0x16, 0x17
      - DUPLICATES
      - r

@@ -600,6 +600,14 @@ one in column 1, so they reach their counters four cycles after the port
 cycle. The slice events leave the tracker one cycle after the S6 decision and
 are registered again in front of the counters.
 
+A slice's flush event is raised for each flush that queues a builder job, so
+FLUSHES equals the number of flush jobs that the slice sends, and the merged
+segments per flush job follow from SEGMENTS, LONE and FLUSHES. A flush of an
+empty bitmap sends nothing and raises no event. Release 1.1 raised the event
+for every flush of reasons 1 to 7, empty ones included. Two counted flushes in
+one cycle are counted in consecutive cycles, through a carry that the counter
+drains one a cycle.
+
 Register ring and clock-domain crossings
 ========================================
 
@@ -1302,6 +1310,14 @@ accepted descriptor gives exactly one element. A case made for another
    * - ``mixed``
      - six connections a slice, five of them in one set, with retransmissions,
        short and PSH segments, far jumps and FIN, under random ``dma_ready``
+   * - ``empty_flush``
+     - flushes of an empty bitmap in each case that gives one (a misaligned
+       segment that slid, a misaligned segment opening a window from an entry
+       whose window was released after a PSH, misaligned or empty flush, a
+       misaligned segment behind a lone segment's close, misaligned segments
+       after a timeout), and slides whose new window completes at once, so
+       that two counted flushes fall in one cycle. FLUSHES is read in every
+       slice after each group. Release 1.2 and later
 
 Mutants that the bench does not catch
 -------------------------------------

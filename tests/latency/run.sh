@@ -5,7 +5,8 @@ set -e
 build=${LATENCY_BUILD:-build/latency}
 mkdir -p $build
 
-files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/lro_slice.json"))["files"]))')
+design=${LATENCY_DESIGN:-designs/lro_slice.json}
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $design)
 
 verilator --binary --timing -j ${THREADS:-2} -O1 -Wno-fatal -Wno-lint -Wno-style \
   --top-module lro_latency_tb --Mdir $build/obj -o lro_latency_tb \
