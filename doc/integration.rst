@@ -27,6 +27,52 @@ The ports, data formats and handshakes are given in doc/interface.rst
 floorplan in doc/specification.rst ("Chipata-LRO specification", section
 "Floorplan and clocking").
 
+Release 1.2
+===========
+
+Release 1.2 changes the slice counter FLUSHES, which from this release
+counts only the flushes that queue a builder job (doc/interface.rst,
+"Chipata-LRO interface", slice register table). The change is an ECO on the
+routed slice of release 1.1: no cell moved, two gates were removed, none
+added apart from two filler cells in their sites, and 16 nets were routed
+again. The clock tree, the pins, the outline and the grid are release 1.1's,
+and the top's own layout is unchanged. The figures of this section are those
+of R15 (``runs/r15_flushes_eco.rst``), the development build of the ECO on
+release 1.1's databases; the closing pass of release 1.2 has not been run.
+
+``make eco-views`` writes the views of release 1.2 into ``build/eco/views/``.
+Against release 1.1's views (R14) they compare as follows.
+
+.. list-table:: Views of release 1.2 against release 1.1
+   :header-rows: 1
+   :widths: 40 60
+
+   * - view
+     - against release 1.1
+   * - ``lro_slice.lef``, ``lro_top.lef``, ``lro_slice_scan.json``,
+       ``lro_top_scan.json``, ``bumps.png``
+     - the same files
+   * - ``lro_top.v``, ``lro_top_*.spef``, ``lro_top_func.sdc``,
+       ``lro_top_shift.sdc``
+     - the same files, since the top's own layout is unchanged
+   * - ``lro_slice.v``, ``lro_slice_*.spef``, ``lro_slice.gds``
+     - new: the ECO's netlist, wiring and layout
+   * - ``lro_slice_*.lib``, ``lro_top_*.lib``
+     - new: the slice's clock-to-output arc of ``agg_data[62]`` is up to
+       10.4 ps slower at SS (8.8 ps at the next load), because the ECO routed
+       that output's net again, and every other value moves by less than
+       1 ps; the slice's area is smaller by the two removed gates, and the
+       top's values move by less than 1 ps
+   * - ``lro_slice_func.sdc``, ``lro_slice_shift.sdc``
+     - the same constraints; two timing-derate lines of one SRAM are written
+       in another order
+   * - ``lro_top.gds``
+     - new: the same top layout merged with the ECO slice
+
+Chip integration therefore takes again the slice's GDS, netlist, parasitics
+and timing models, the top's GDS and timing models, and can keep every
+abstract, pin placement, scan description and the top's netlist.
+
 Hand-off views
 ==============
 

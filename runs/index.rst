@@ -169,6 +169,19 @@ at the corner given; a dash is a figure that the run did not reach.
      - both clean (routing, drc, lvs)
      - 5,330 / 4,332
      - r14_release.rst
+   * - R15
+     - fe1f93b
+     - release 1.2 development: the FLUSHES ECO on R14's routed slice (no
+       cell moved, none added, two removed, 17 nets rerouted), the top's
+       layout kept; whole sign-off of both ECO configurations with
+       ``--record``, own checks and views
+     - +15.2 / +98.0
+     - 0 / 0
+     - slice +0.8 at FF; top +7.6 at FF; flat +4.8 at FF
+     - none
+     - both clean (routing, drc, lvs)
+     - 5,330 / 4,332
+     - r15_flushes_eco.rst
 
 The bench runs of the same commit (``signoff run ... --only lock,design,bench,coverage``)
 passed at both levels, with ``bench_accept_pct`` 100 and line and branch coverage
@@ -178,5 +191,5 @@ R05 (``r05_own_checks.rst``) records the project's own checks failing once on ba
 inputs.
 
 ``runs/signoff.csv`` holds the main figures of both levels of R14's closing pass
-(release 1.1), and is written by ``signoff run signoff/NAME.toml --record``, not by
+(release 1.1), and those of the ECO configurations from R15's whole runs; it is written by ``signoff run signoff/NAME.toml --record``, not by
 hand. Release 1.0's figures (R12) are in the same file at commit 3a61886.

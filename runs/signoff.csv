@@ -17,6 +17,24 @@ lro_slice,setup_slack_ns,0.015237
 lro_slice,synth_cells,28953
 lro_slice,timed_endpoints,32850
 lro_slice,wire_length_um,218030
+lro_slice_eco,bench_accept_pct,100
+lro_slice_eco,bench_cycles,18466
+lro_slice_eco,bench_latency_cycles,25
+lro_slice_eco,bench_offer_cycles,4096
+lro_slice_eco,bench_stream_stall_cycles,32
+lro_slice_eco,cell_area_um2,5329.65
+lro_slice_eco,core_area_um2,13431.1
+lro_slice_eco,die_area_um2,13469.5
+lro_slice_eco,excepted_endpoints,984
+lro_slice_eco,exceptions,13
+lro_slice_eco,hold_slack_ns,0.00079
+lro_slice_eco,max_delays_ns,1.25
+lro_slice_eco,period_ns,1.25
+lro_slice_eco,power_mw,27.9373
+lro_slice_eco,setup_slack_ns,0.015237
+lro_slice_eco,synth_cells,29390
+lro_slice_eco,timed_endpoints,32850
+lro_slice_eco,wire_length_um,218054
 lro_top,bench_accept_pct,100
 lro_top,bench_cycles,18466
 lro_top,bench_latency_cycles,25
@@ -35,3 +53,21 @@ lro_top,setup_slack_ns,0.097967
 lro_top,synth_cells,16862
 lro_top,timed_endpoints,29110
 lro_top,wire_length_um,424855
+lro_top_eco,bench_accept_pct,100
+lro_top_eco,bench_cycles,18466
+lro_top_eco,bench_latency_cycles,25
+lro_top_eco,bench_offer_cycles,4096
+lro_top_eco,bench_stream_stall_cycles,32
+lro_top_eco,cell_area_um2,4332.32
+lro_top_eco,core_area_um2,127796
+lro_top_eco,die_area_um2,131276
+lro_top_eco,excepted_endpoints,902
+lro_top_eco,exceptions,21
+lro_top_eco,hold_slack_ns,0.007565
+lro_top_eco,max_delays_ns,1.25
+lro_top_eco,period_ns,1.25
+lro_top_eco,power_mw,227.256
+lro_top_eco,setup_slack_ns,0.097967
+lro_top_eco,synth_cells,16862
+lro_top_eco,timed_endpoints,29110
+lro_top_eco,wire_length_um,424855

@@ -15,6 +15,54 @@ without its supply nets: eight slices in two rows of four, with the dispatch
 spine and the merge chain between them. The routed slice of the same pass is
 in `runs/images/r14_lro_slice_routed.png`.
 
+## Release 1.2, in development
+
+Release 1.2 changes one counter. FLUSHES (slice registers 0x14 and 0x15)
+counts only the flushes that queue a builder job, so that it equals the
+number of flush jobs a slice sends; release 1.1 also counted flushes of an
+empty bitmap. The change is made as an ECO on the routed slice of release
+1.1, and release 1.1 stays buildable as it was released: `rtl/`, `tb/` and
+`tests/cases/` are release 1.1's, and `make signoff-1.1` still builds and
+signs it off.
+
+`eco/flushes/` holds the release 1.2 change as patches (RTL, bench and model,
+and the expected outputs that `make eco-cases` generates), which `make
+eco-src` applies to a copy in `build/eco/src`, and the ECO's scripts. The
+ECO stage checks that release 1.1's databases are R14's
+(`eco/release_1_1.md5`), moves the counter's loads onto terms that S6
+already forms for the builder queue, removes the two gates that lose their
+loads, and routes the touched nets with every other wire held. The top's own
+layout is release 1.1's; its GDS is merged again with the ECO slice. Each
+level has its own sign-off configuration, `signoff/lro_slice_eco.toml` and
+`signoff/lro_top_eco.toml`, with the same locked limits, a `[frozen]` table
+whose start is release 1.1's final database, and the ECO's goals.
+
+Run R15 (`runs/r15_flushes_eco.rst`) made the ECO on R14's databases in a
+working folder; the figures below are R15's, from commit fe1f93b. The
+closing pass of release 1.2 (one `make signoff` on a clean checkout) has not
+been run yet, so release 1.2 is not released.
+
+| figure | release 1.1 (R14) | release 1.2 target | R15 |
+|---|---|---|---|
+| slice start cells moved | - | 0 | 0 |
+| slice cells added | - | at most 50, each named | 0 logic cells; two DECAPx2 fillers (`FILLER_125_1707`, `FILLER_130_1707`) in the sites of the two removed gates, which sign-off does not count |
+| slice cells removed | - | each listed with its reason | 2: `_42331_` (NAND2) and `_42336_` (OR3), the old counter terms, left without loads |
+| slice nets rerouted | - | at most 300 | 17 (sign-off's `frozen` figure): the 8 nets whose pins changed and 8 neighbours routed again to clear corner spacing |
+| top's own cells added, moved or removed; top nets rerouted | - | 0 | 0, 0, 0; 0 |
+| slice setup at SS, flat setup at SS | +15.2 / +15.2 ps | met, reported | +15.2 / +15.2 ps |
+| hold at FF, slice / top / flat | +0.9 / +7.6 / +4.8 ps | met, reported | +0.8 (shift, `scan_in[9]`; func +4.8) / +7.6 / +4.8 ps |
+| sign-off | SIGNOFF PASS both levels | SIGNOFF PASS, whole and release runs | whole runs: `lro_slice_eco` PASS (30 checks), `lro_top_eco` PASS (31 checks); release runs {RELEASE} |
+| own IR at 1.25 x peak | 1.219% / 1.141% | every README target stays met | 1.219% VDD (`g_slice[7]`), 1.141% VSS (`g_slice[0]`) |
+| power, slice / top | 27.937 / 227.26 mW | reported | 27.937 / 227.26 mW |
+
+The own checks ran on the ECO databases: scan flush of the slice and of the
+top with the ECO slice in all eight positions, four-state reset at both
+levels, latency on the patched RTL, flat timing, IR per slice position and
+the measurements (`runs/r15/own_checks.txt`). The top's floorplan check was
+not run in R15; the top's placement is release 1.1's. `make eco-views` wrote
+all 25 views; which of them differ from release 1.1's is listed in
+doc/integration.rst, section "Release 1.2".
+
 ## Release 1.1
 
 Release 1.1 is the layout of run R14, built from commit 8712c58 by one
@@ -130,13 +178,17 @@ deps` installs both (as root).
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: the lock, design, bench, coverage and mutant checks at both levels, synthesis, the slice through placement, the early sign-off runs at both levels and the floorplan check |
+| `make test` | the test command of CI: the lock, design, bench, coverage and mutant checks at both levels for release 1.1 and for the release 1.2 configurations on the patched copy, the check that `eco/flushes/cases.patch` equals what the patched model generates, synthesis, the slice through placement, the early sign-off runs at both levels and the floorplan check |
 | `make synth` | synthesizes the slice and the top into `build/<level>/synth.v` |
 | `make place` | floorplan, power grid and placement of both levels; the top's needs the routed slice's views |
 | `make route-<level>`, `make final-<level>`, `make gds-<level>` | detailed routing, fill and the final database, and the merged GDS of one level |
 | `make deps` | installs the Debian packages that the closing pass needs beyond CI's (`rumur`, `iverilog`) |
 | `make model` | the Murphi models of the window protocol and the slice pipeline (outside CI, about six minutes) |
-| `make signoff` | every level to GDS, the whole sign-off of both levels, then the project's own checks and the hand-off views (outside CI); `make -j2 signoff model THREADS=8 SIGNOFF_FLAGS=--record` on an empty build folder is the closing pass, which records the figures in `runs/signoff.csv` (3.5 hours on eight threads in R12, 3.9 hours in R14); run `make deps` first |
+| `make signoff` | release 1.2, outside CI: release 1.1 to GDS, its digests checked against R14's, the FLUSHES ECO on the routed slice, the whole sign-off of both ECO configurations, the own checks on the ECO databases and the ECO's views; with `SIGNOFF_FLAGS=--record` on an empty build folder it is the closing pass (not run yet for release 1.2); run `make deps` first |
+| `make signoff-1.1` | release 1.1 alone, as R14 built it: every level to GDS, the whole sign-off of both levels, the own checks and the views; `make -j2 signoff-1.1 model THREADS=8 SIGNOFF_FLAGS=--record` on an empty build folder is release 1.1's closing pass (3.9 hours in R14) |
+| `make eco-src`, `make eco-cases` | the patched copy of the sources in `build/eco/src`; the expected outputs of the patched model, written to `eco/flushes/cases.patch` |
+| `make eco-slice`, `make eco-top` | the ECO slice (`build/eco/lro_slice`: resynthesized patched RTL, edited and rerouted database, final files, GDS, timing views) and the ECO top (release 1.1's layout merged with the ECO slice) |
+| `make eco-own-checks`, `make eco-views`, `make eco-images` | the own checks on the ECO databases, the ECO's hand-off views in `build/eco/views/`, and the pictures of the ECO slice |
 | `make views` | hand-off views of both levels from their final databases into `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, scan chain description, bump picture), with a manifest in `build/views/README.txt` |
 | `make scan-hops-<level>` | hold slack at FF in shift mode of every scan hop before hold repair, split by hops on one clock leaf and hops across leaves (`build/<level>/reports/scan_hops.txt`) |
 | `make hold-gap-<level>` | hold at FF of every endpoint near it on the global-route estimate and on the routed, extracted database, and what routing took from each |
