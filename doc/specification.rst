@@ -1323,7 +1323,9 @@ Mutants that the bench does not catch
 -------------------------------------
 
 Sign-off's mutant check catches 28 of 30 drawn mutants and 19 of 20 in control
-logic at the slice, and 28 of 30 and 20 of 20 at the top. The survivors
+logic at the slice, and 28 of 30 and 20 of 20 at the top. On the release 1.2
+sources it catches 28 of 30 and 19 of 20 at the slice and 29 of 30 and 20 of
+20 at the top, and the survivors are among those below. The survivors
 cannot be seen at any port within the specification, or only in a run far
 longer than the bench.
 

@@ -172,9 +172,9 @@ at the corner given; a dash is a figure that the run did not reach.
    * - R15
      - fe1f93b
      - release 1.2 development: the FLUSHES ECO on R14's routed slice (no
-       cell moved, none added, two removed, 17 nets rerouted), the top's
-       layout kept; whole sign-off of both ECO configurations with
-       ``--record``, own checks and views
+       cell moved, none added, two removed, 17 nets rerouted, 16 routed again), the top's
+       layout kept; own checks and views; SIGNOFF PASS for both ECO
+       configurations in the whole (``--record``) and the release runs
      - +15.2 / +98.0
      - 0 / 0
      - slice +0.8 at FF; top +7.6 at FF; flat +4.8 at FF
@@ -191,5 +191,5 @@ R05 (``r05_own_checks.rst``) records the project's own checks failing once on ba
 inputs.
 
 ``runs/signoff.csv`` holds the main figures of both levels of R14's closing pass
-(release 1.1), and those of the ECO configurations from R15's whole runs; it is written by ``signoff run signoff/NAME.toml --record``, not by
-hand. Release 1.0's figures (R12) are in the same file at commit 3a61886.
+(release 1.1) and of both ECO configurations from R15's whole runs, and is
+written by ``signoff run signoff/NAME.toml --record``, not by hand. Release 1.0's figures (R12) are in the same file at commit 3a61886.
