@@ -121,6 +121,7 @@ signoff:
 	$(MAKE) eco-runs
 	$(MAKE) eco-own-checks
 	$(MAKE) eco-views
+	$(MAKE) eco-images
 
 # release 1.1 alone: every level to GDS, its sign-off, own checks and views
 signoff-1.1:
