@@ -16,7 +16,8 @@ read from its records and mended in release 1.1 with the RTL and the bench
 unchanged; each is covered by the development build R13 and by R14, the
 closing pass of release 1.1. R38 is a fault of that closing pass. R39 to
 R41 are faults of the flow found while making the release 1.2 ECO on the
-routed slice (R15), with the RTL of release 1.1 unchanged.
+routed slice (R15), with the RTL of release 1.1 unchanged, and covered again
+by R16, the closing pass of release 1.2.
 
 Testbench runs are named as selected by ``+test=NAME``, and the specification
 lists what each run contains. The window-protocol and pipeline models are the
@@ -419,7 +420,8 @@ not been run is marked as such.
      - The touched nets are routed in a scratch session in which every other
        signal net is special wiring held in place, and their wires are copied
        into the ECO's database entry by entry (``eco/flushes/route_nets.py``).
-     - R15, ``frozen`` at the slice (16 nets rerouted, none of the rest)
+     - R15 and R16 (the closing pass of release 1.2), ``frozen`` at the slice
+       (17 nets rerouted, none of the rest)
    * - R40
      - Against the held special wiring the router missed corner spacing: six
        markers between rerouted and held nets reached sign-off's routing
@@ -428,7 +430,7 @@ not been run is marked as such.
      - The router's own check runs on the rerouted nets' area in the ECO's
        database, and each held net in a marker with a rerouted net is routed
        again with them until no marker names one (three rounds, 16 nets).
-     - R15, ``routing`` and ``drc`` at the slice
+     - R15 and R16, ``routing`` and ``drc`` at the slice
    * - R41
      - Extraction in the ECO's timing session reordered every wire of the
        database and dropped the router's patches, so the saved database
@@ -438,4 +440,5 @@ not been run is marked as such.
        after the timing check. The top's ECO database is written by a session
        that does not extract, and its DEF and netlist are compared with
        release 1.1's byte for byte.
-     - R15, ``frozen`` at both levels and the DEF comparison of ``make eco-top``
+     - R15 and R16, ``frozen`` at both levels and the DEF comparison of
+       ``make eco-top``

@@ -36,9 +36,13 @@ counts only the flushes that queue a builder job (doc/interface.rst,
 routed slice of release 1.1: no cell moved, two gates were removed, none
 added apart from two filler cells in their sites, and 16 nets were routed
 again. The clock tree, the pins, the outline and the grid are release 1.1's,
-and the top's own layout is unchanged. The figures of this section are those
-of R15 (``runs/r15_flushes_eco.rst``), the development build of the ECO on
-release 1.1's databases; the closing pass of release 1.2 has not been run.
+and the top's own layout is unchanged. The views of release 1.2 are those
+of R16 (``runs/r16_release.rst``), its closing pass; their manifest, with
+each file's digest, is ``runs/r16/views_manifest.txt``. The comparison below
+was made in R15, the development build of the ECO on release 1.1's
+databases, whose views equal R16's by digest except for the SPEF files'
+date line, the GDS files' time stamps and the order of two SRAMs' derate
+lines in the slice's SDC files.
 
 ``make eco-views`` writes the views of release 1.2 into ``build/eco/views/``.
 Against release 1.1's views (R14) they compare as follows.

@@ -182,6 +182,20 @@ at the corner given; a dash is a figure that the run did not reach.
      - both clean (routing, drc, lvs)
      - 5,330 / 4,332
      - r15_flushes_eco.rst
+   * - R16
+     - 8ba9297
+     - release 1.2 closing pass: ``make -j2 signoff model THREADS=8
+       SIGNOFF_FLAGS=--record`` on a clean checkout, 3 h 52 min, ended with
+       exit 0 by itself; release 1.1 rebuilt with R14's digests, the ECO with
+       R15's; SIGNOFF PASS for both ECO configurations in the whole and the
+       release runs; own checks, views and models pass
+     - +15.2 / +98.0
+     - 0 / 0
+     - slice +0.8 at FF; top +7.6 at FF; flat +4.8 at FF
+     - none
+     - both clean (routing, drc, lvs)
+     - 5,330 / 4,332
+     - r16_release.rst
 
 The bench runs of the same commit (``signoff run ... --only lock,design,bench,coverage``)
 passed at both levels, with ``bench_accept_pct`` 100 and line and branch coverage
@@ -191,5 +205,6 @@ R05 (``r05_own_checks.rst``) records the project's own checks failing once on ba
 inputs.
 
 ``runs/signoff.csv`` holds the main figures of both levels of R14's closing pass
-(release 1.1) and of both ECO configurations from R15's whole runs, and is
-written by ``signoff run signoff/NAME.toml --record``, not by hand. Release 1.0's figures (R12) are in the same file at commit 3a61886.
+(release 1.1) and of both ECO configurations from R15's whole runs, which
+R16's whole runs, the closing pass of release 1.2, wrote again with the same
+values, and is written by ``signoff run signoff/NAME.toml --record``, not by hand. Release 1.0's figures (R12) are in the same file at commit 3a61886.

@@ -13,9 +13,10 @@ window-state macro and slot banks.
 The picture is the routed top of run R14, the closing pass of release 1.1,
 without its supply nets: eight slices in two rows of four, with the dispatch
 spine and the merge chain between them. The routed slice of the same pass is
-in `runs/images/r14_lro_slice_routed.png`.
+in `runs/images/r14_lro_slice_routed.png`. Release 1.2 keeps this top's own
+layout: R16's top database is R14's with two block properties added.
 
-## Release 1.2, in development
+## Release 1.2
 
 Release 1.2 changes one counter. FLUSHES (slice registers 0x14 and 0x15)
 counts only the flushes that queue a builder job, so that it equals the
@@ -24,6 +25,27 @@ empty bitmap. The change is made as an ECO on the routed slice of release
 1.1, and release 1.1 stays buildable as it was released: `rtl/`, `tb/` and
 `tests/cases/` are release 1.1's, and `make signoff-1.1` still builds and
 signs it off.
+
+Release 1.2 is the layout of run R16 (`runs/r16_release.rst`), the closing
+pass, built from commit 8ba9297 by `make deps` and one `make -j2 signoff
+model THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout with an empty
+build folder. It ran for 3 h 52 min and ended with exit status 0, with no
+step by hand. It rebuilt release 1.1 and found its databases byte for byte
+equal to R14's, made the ECO, merged the top's GDS with the ECO slice and
+ran the whole sign-off of both ECO configurations. It then ran the
+project's own checks on the ECO databases, wrote all 25 hand-off views and
+ran the models. Both ECO configurations end in SIGNOFF PASS in that pass
+and in a release run (`--release`). The own checks and the models pass, and
+`signoff/pending` is empty, so release 1.2 is signed off. Commits after
+8ba9297 change no layout and no flow step: they add the run record and
+the documents.
+
+![Routed ECO slice of run R16, supply nets left out](runs/images/r16_lro_slice_routed.png)
+
+The picture is the routed slice of release 1.2 from R16, without its supply
+nets. The top's own layout is release 1.1's (the picture above). The nets
+that the ECO routed are drawn over their neighbours in
+`runs/images/r16_lro_slice_eco_nets.png`.
 
 `eco/flushes/` holds the release 1.2 change as patches (RTL, bench and model,
 and the expected outputs that `make eco-cases` generates), which `make
@@ -35,42 +57,46 @@ loads, and routes the touched nets with every other wire held. The top's own
 layout is release 1.1's; its GDS is merged again with the ECO slice. Each
 level has its own sign-off configuration, `signoff/lro_slice_eco.toml` and
 `signoff/lro_top_eco.toml`, with the same locked limits, a `[frozen]` table
-whose start is release 1.1's final database, and the ECO's goals.
+whose start is release 1.1's final database, and the ECO's goals. The
+method and its three routing attempts are in `runs/r15_flushes_eco.rst`
+(R15, the development build of the same scripts on R14's databases).
 
-Run R15 (`runs/r15_flushes_eco.rst`) made the ECO on R14's databases in a
-working folder; the figures below are R15's, from commit fe1f93b. The
-closing pass of release 1.2 (one `make signoff` on a clean checkout) has not
-been run yet, so release 1.2 is not released.
+| figure | release 1.2 target | measured (R16, commit 8ba9297) |
+|---|---|---|
+| slice start cells moved | 0 | 0 |
+| slice cells added | at most 50, each named | 0 logic cells; two DECAPx2 fillers (`FILLER_125_1707`, `FILLER_130_1707`) in the sites of the two removed gates, which sign-off does not count |
+| slice cells removed | each listed with its reason | 2: `_42331_` (NAND2) and `_42336_` (OR3), the old counter terms, left without loads |
+| slice nets rerouted | at most 300 | 17 (sign-off's `frozen` figure): 15 nets with new wiring and the 2 nets of the removed gates; the ECO routed the 8 nets whose pins changed and 8 neighbours again, and one neighbour came out as before |
+| top's own cells added, moved or removed; top nets rerouted | 0 | 0, 0, 0; 0 |
+| slice setup at SS, flat setup at SS | met, reported | +15.2 / +15.2 ps |
+| hold at FF, slice / top / flat | met, reported | +0.8 (shift, `scan_in[9]`; func +4.8) / +7.6 / +4.8 ps |
+| sign-off | SIGNOFF PASS, whole and release runs | whole runs: `lro_slice_eco` PASS (30 checks), `lro_top_eco` PASS (31 checks); release runs: `lro_slice_eco` PASS (31 checks), `lro_top_eco` PASS (32 checks), record 20 of 20 at both |
+| own checks on the ECO databases | pass | scan flush (12 and 104 chains), four-state reset, latency (6 cycles), flat timing, IR per slice position, the top's floorplan check and the measurements: all pass |
+| closing pass | one `make signoff` from a clean checkout, exit 0, well inside a session | 3 h 52 min, exit 0 (R14, release 1.1 alone: 3 h 53 min) |
 
-| figure | release 1.1 (R14) | release 1.2 target | R15 |
-|---|---|---|---|
-| slice start cells moved | - | 0 | 0 |
-| slice cells added | - | at most 50, each named | 0 logic cells; two DECAPx2 fillers (`FILLER_125_1707`, `FILLER_130_1707`) in the sites of the two removed gates, which sign-off does not count |
-| slice cells removed | - | each listed with its reason | 2: `_42331_` (NAND2) and `_42336_` (OR3), the old counter terms, left without loads |
-| slice nets rerouted | - | at most 300 | 17 (sign-off's `frozen` figure): 15 nets with new wiring and the 2 nets of the removed gates; the ECO routed the 8 nets whose pins changed and 8 neighbours again, and one neighbour came out as before |
-| top's own cells added, moved or removed; top nets rerouted | - | 0 | 0, 0, 0; 0 |
-| slice setup at SS, flat setup at SS | +15.2 / +15.2 ps | met, reported | +15.2 / +15.2 ps |
-| hold at FF, slice / top / flat | +0.9 / +7.6 / +4.8 ps | met, reported | +0.8 (shift, `scan_in[9]`; func +4.8) / +7.6 / +4.8 ps |
-| sign-off | SIGNOFF PASS both levels | SIGNOFF PASS, whole and release runs | whole runs: `lro_slice_eco` PASS (30 checks), `lro_top_eco` PASS (31 checks); release runs: `lro_slice_eco` PASS (31 checks), `lro_top_eco` PASS (32 checks) |
-| own IR at 1.25 x peak | 1.219% / 1.141% | every README target stays met | 1.219% VDD (`g_slice[7]`), 1.141% VSS (`g_slice[0]`) |
-| power, slice / top | 27.937 / 227.26 mW | reported | 27.937 / 227.26 mW |
+Every other row of release 1.1's target table below stays met with the
+same figure, except those in the next table.
 
-The own checks ran on the ECO databases: scan flush of the slice and of the
-top with the ECO slice in all eight positions, four-state reset at both
-levels, latency on the patched RTL, flat timing, IR per slice position and
-the measurements (`runs/r15/own_checks.txt`). The top's floorplan check was
-not run in R15; the top's placement is release 1.1's. `make eco-views` wrote
-all 25 views; which of them differ from release 1.1's is listed in
-doc/integration.rst, section "Release 1.2".
+### Release 1.1 against release 1.2
 
-Open in release 1.2:
+| figure | release 1.1 (R14) | release 1.2 (R16) |
+|---|---|---|
+| FLUSHES counts | flushes of reasons 1 to 7, empty bitmaps too | flushes that queue a builder job |
+| slice cells, routed; cell area | 31,451; 5,329.8 um2 | 31,449; 5,329.6 um2 |
+| slice routed wire (sign-off) | 218,030 um | 218,054 um |
+| slice hold at FF, shift / func | +0.9 / +4.8 ps | +0.8 / +4.8 ps |
+| slice setup at SS, flat setup at SS | +15.2 / +15.2 ps | +15.2 / +15.2 ps |
+| top setup at SS; hold at SS / TT / FF | +98.0; +11.5 / +13.7 / +7.6 ps | the same |
+| flat hold at SS / FF | +11.5 / +4.8 ps | the same |
+| power, slice / top | 27.937 / 227.26 mW | 27.937 / 227.26 mW |
+| own IR at 1.25 x peak | 1.219% VDD, 1.141% VSS | the same |
+| counter paths at SS (`flush_carry[4]`, `event_flush`) | +136.9 / +367.3 ps | +23.4 / +157.4 ps |
+| slice timing model, `agg_data[62]` clock to output at SS | release 1.1's | up to 10.4 ps slower (its net was routed again) |
+| slice synthesis of the RTL (sign-off's `equiv` reference) | 28,953 cells | 29,390 cells |
+| hand-off views that change | - | slice GDS, netlist, SPEF and Liberty; top GDS and Liberty (doc/integration.rst, section "Release 1.2") |
 
-- The closing pass, one `make signoff` with `SIGNOFF_FLAGS=--record` on a
-  clean checkout with an empty build folder, then the release runs of both
-  ECO configurations on its databases. R15 ran the stages one by one on R14's
-  databases. From R14's and R15's stage times the pass should take about four
-  hours on eight threads with `make -j2` (`runs/r15_flushes_eco.rst`,
-  section "Times").
+### Open in release 1.2
+
 - One of the rerouted neighbours drives the output buffer of `agg_data[62]`,
   whose clock-to-output arc in the slice's timing model is up to 10.4 ps
   slower at SS than in release 1.1. The slice's port budget and the top's
@@ -78,6 +104,20 @@ Open in release 1.2:
 - The router does not see corner spacing against the held special wiring,
   so the ECO's routing relies on its own check and a reroute of each held
   neighbour in a marker (design review R40).
+- Carried over from release 1.1 (its "Open" list below): the slice's
+  shift-mode port hold (now +0.8 ps), the top's slew of 317.6 ps against
+  320 ps, one `ring_clk` crossing into the gated shadow tree, and the window
+  count of 16.
+
+### Building release 1.1 alone
+
+Release 1.1 is still built by the flow on `main`. On a clean checkout with
+an empty build folder, `make deps`, then `make -j2 signoff-1.1 model
+THREADS=8 SIGNOFF_FLAGS=--record` builds both levels from synthesis, runs
+release 1.1's whole sign-off (`signoff/lro_slice.toml`,
+`signoff/lro_top.toml`), its own checks and its views into `build/views/`.
+R16 showed that the flow on `main` rebuilds release 1.1's databases byte for
+byte (`eco/release_1_1.md5`).
 
 ## Release 1.1
 
@@ -92,9 +132,10 @@ installed it, `make model` passed on the same clone.
 Both levels end in SIGNOFF PASS in that pass and in a release run
 (`--release`), the project's own checks and the models pass, and
 `signoff/pending` is empty, so the design is signed off. The pass wrote
-`runs/signoff.csv`. Commits after 8712c58 change no layout and no flow
-step: they add the run record, the documents and the Makefile's `deps`
-target.
+`runs/signoff.csv`. Commits after 8712c58 change no layout and no step of
+release 1.1's flow: they add the run records, the documents, the Makefile's
+`deps` target and release 1.2's ECO, and R16 rebuilt R14's databases byte
+for byte.
 
 Release 1.1 keeps the function, the outline and the specification of release
 1.0. Each level's scan chains are stitched after its clock tree, in a
@@ -200,7 +241,7 @@ deps` installs both (as root).
 | `make route-<level>`, `make final-<level>`, `make gds-<level>` | detailed routing, fill and the final database, and the merged GDS of one level |
 | `make deps` | installs the Debian packages that the closing pass needs beyond CI's (`rumur`, `iverilog`) |
 | `make model` | the Murphi models of the window protocol and the slice pipeline (outside CI, about six minutes) |
-| `make signoff` | release 1.2, outside CI: release 1.1 to GDS, its digests checked against R14's, the FLUSHES ECO on the routed slice, the whole sign-off of both ECO configurations, the own checks on the ECO databases and the ECO's views; with `SIGNOFF_FLAGS=--record` on an empty build folder it is the closing pass (not run yet for release 1.2); run `make deps` first |
+| `make signoff` | release 1.2, outside CI: release 1.1 to GDS, its digests checked against R14's, the FLUSHES ECO on the routed slice, the whole sign-off of both ECO configurations, the own checks on the ECO databases and the ECO's views; with `SIGNOFF_FLAGS=--record` on an empty build folder it is the closing pass (R16, 3 h 52 min); run `make deps` first |
 | `make signoff-1.1` | release 1.1 alone, as R14 built it: every level to GDS, the whole sign-off of both levels, the own checks and the views; `make -j2 signoff-1.1 model THREADS=8 SIGNOFF_FLAGS=--record` on an empty build folder is release 1.1's closing pass (3.9 hours in R14) |
 | `make eco-src`, `make eco-cases` | the patched copy of the sources in `build/eco/src`; the expected outputs of the patched model, written to `eco/flushes/cases.patch` |
 | `make eco-slice`, `make eco-top` | the ECO slice (`build/eco/lro_slice`: resynthesized patched RTL, edited and rerouted database, final files, GDS, timing views) and the ECO top (release 1.1's layout merged with the ECO slice) |
