@@ -28,6 +28,7 @@ PHYSICAL_THREADS ?= $(THREADS)
 -include flow/sta/sta.mk
 -include flow/views.mk
 -include eco/eco.mk
+-include w32/w32.mk
 
 # slow-corner Liberty, unpacked for Yosys and ABC
 LIB_DIR := build/synth/lib

@@ -50,12 +50,17 @@ set_output_delay {*}$ring -max 2250 [get_ports {ring_out[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out[*]}]
 
 # scan chain tails carry no data in this mode and take the budgets of their domains;
-# chain 11 holds the ring_clk flops, the others the clk flops
-set clk_tails [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+# the last chain holds the ring_clk flops, the others the clk flops
+set ring_chain [expr {[llength [get_ports {scan_out[*]}]] - 1}]
+set clk_chains {}
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+  lappend clk_chains $chain
+}
+set clk_tails [get_ports [lmap chain $clk_chains {format {scan_out[%d]} $chain}]]
 set_output_delay {*}$spine -max 800 $clk_tails
 set_output_delay {*}$spine -min 0 $clk_tails
-set_output_delay {*}$ring -max 800 [get_ports {scan_out[11]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[11]}]
+set_output_delay {*}$ring -max 800 [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring -min 0 [get_ports "scan_out\[$ring_chain\]"]
 
 # clock domain crossings
 # every path from ring_clk to clk ends in a synchronizer or in the configuration copy,

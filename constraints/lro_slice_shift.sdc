@@ -46,17 +46,22 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 2250 [get_ports {ring_out[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out[*]}]
 
-# scan chains; chain 11 holds the ring_clk flops, the others the clk flops
-set clk_heads [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
-set clk_tails [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+# scan chains; the last chain holds the ring_clk flops, the others the clk flops
+set ring_chain [expr {[llength [get_ports {scan_out[*]}]] - 1}]
+set clk_chains {}
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+  lappend clk_chains $chain
+}
+set clk_heads [get_ports [lmap chain $clk_chains {format {scan_in[%d]} $chain}]]
+set clk_tails [get_ports [lmap chain $clk_chains {format {scan_out[%d]} $chain}]]
 set_input_delay {*}$spine -max 3000 $clk_heads
 set_input_delay {*}$spine -min 0 $clk_heads
 set_output_delay {*}$spine -max 3000 $clk_tails
 set_output_delay {*}$spine -min 0 $clk_tails
-set_input_delay {*}$ring -max 3000 [get_ports {scan_in[11]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[11]}]
-set_output_delay {*}$ring -max 3000 [get_ports {scan_out[11]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[11]}]
+set_input_delay {*}$ring -max 3000 [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay {*}$ring -min 0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring -max 3000 [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring -min 0 [get_ports "scan_out\[$ring_chain\]"]
 
 # clock domain crossings
 # every path from ring_clk to clk ends in a synchronizer or in the configuration copy,

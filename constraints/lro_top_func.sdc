@@ -47,11 +47,13 @@ set_output_delay {*}$ring -max 2250 [get_ports {ring_out[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out[*]}]
 
 # scan chain tails carry no data in this mode and only need to reach the pins; chain 7 and the last chain of each
-# slice (8 + 12 * slice + 11) hold ring_clk flops, the others clk flops
+# slice hold ring_clk flops, the others clk flops
 set ring_chains {}
 set clk_chains {}
-for {set chain 0} {$chain < 104} {incr chain} {
-  if {$chain == 7 || ($chain >= 8 && ($chain - 8) % 12 == 11)} {
+set chain_count [llength [get_ports {scan_in[*]}]]
+set slice_chains [expr {($chain_count - 8) / 8}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {$chain == 7 || ($chain >= 8 && ($chain - 8) % $slice_chains == $slice_chains - 1)} {
     lappend ring_chains $chain
   } else {
     lappend clk_chains $chain

@@ -3,11 +3,13 @@ load_design $level_dir/cts.odb
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-# own chains by clock, in port order
-switch $design {
-  lro_slice { set chain_clocks {clk clk clk clk clk clk clk clk clk clk clk ring_clk} }
-  lro_top { set chain_clocks {clk clk clk clk clk clk clk ring_clk} }
+# own chains by clock, in port order: the last one takes the ring_clk flops
+if {$design eq "lro_top"} {
+  set own_chains 8
+} else {
+  set own_chains [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
 }
+set chain_clocks [concat [lrepeat [expr {$own_chains - 1}] clk] ring_clk]
 set max_chain_length 1000
 
 # clock port behind a clock pin, through buffers and clock gates

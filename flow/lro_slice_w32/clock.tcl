@@ -1,0 +1,1 @@
+source $flow_dir/lro_slice/clock.tcl
