@@ -99,3 +99,4 @@ power-sources-w32: build/lro_top_w32/pdn.odb
 	cp build/lro_top_w32/power_sources.toml signoff/lro_top_w32.power.toml
 
 .PHONY: bump-map-w32 power-sources-w32
+-include w32/bench.mk
