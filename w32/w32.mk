@@ -100,3 +100,11 @@ power-sources-w32: build/lro_top_w32/pdn.odb
 
 .PHONY: bump-map-w32 power-sources-w32
 -include w32/bench.mk
+
+# trial global route of the placed netlist, for the channel widths
+build/lro_slice_w32/reports/trial_grt.rpt: build/lro_slice_w32/place.odb flow/lib/trial_grt.tcl
+	$(call run_stage,lro_slice_w32,trial_grt,QT_QPA_PLATFORM=offscreen)
+
+trial-grt-w32: build/lro_slice_w32/reports/trial_grt.rpt
+
+.PHONY: trial-grt-w32

@@ -28,6 +28,16 @@ set core_area [expr {[dict get $areas cells] / $utilization + [dict get $areas m
 odb::dbDoubleProperty_create [ord::get_db_block] netlist_cell_area [dict get $areas cells]
 set core_height [expr {ceil($core_area / $width / $row_height) * $row_height}]
 
+# a frozen outline is kept as given, and must still hold the macro row
+if {[info exists fixed_outline]} {
+  lassign $fixed_outline fixed_width fixed_height
+  if {$fixed_width < $width - 1e-6} {
+    utl::error FLW 22 "the macro row needs $width um, the fixed outline is $fixed_width um wide"
+  }
+  set width $fixed_width
+  set core_height [expr {$fixed_height - $row_height}]
+}
+
 # One row between the port edge and the core keeps the lowest rail, and its
 # vias, inside the die.
 set height [expr {$core_height + $row_height}]
