@@ -196,6 +196,17 @@ at the corner given; a dash is a figure that the run did not reach.
      - both clean (routing, drc, lvs)
      - 5,330 / 4,332
      - r16_release.rst
+   * - R17
+     - f08c292
+     - 32-window derivative: synthesis of both levels, slice placement and
+       global route before the tree; outline fixed at 187.488 x 98.280 um
+     - +86.7 / -
+     - 0 / -
+     - -13.6 slow, ideal clocks (slice)
+     - none
+     - -
+     - 6,925 / -
+     - r17_w32_trial.rst
 
 The bench runs of the same commit (``signoff run ... --only lock,design,bench,coverage``)
 passed at both levels, with ``bench_accept_pct`` 100 and line and branch coverage

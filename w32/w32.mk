@@ -108,3 +108,18 @@ build/lro_slice_w32/reports/trial_grt.rpt: build/lro_slice_w32/place.odb flow/li
 trial-grt-w32: build/lro_slice_w32/reports/trial_grt.rpt
 
 .PHONY: trial-grt-w32
+
+# The first pass places the top on views of the slice after its tree, while
+# the slice routes; the tree and everything after it take the routed views.
+W32_EARLY_VIEWS := $(foreach corner,$(CORNERS) typical,build/lro_slice_w32/abstract/cts/lro_slice_w32_$(corner).lib)
+
+build/lro_slice_w32/abstract/cts/lro_slice_w32_%.lib: build/lro_slice_w32/cts.odb flow/lib/abstract.tcl flow/lib/view_limits.py
+	$(call run_stage,lro_slice_w32,abstract,CORNER=$* ABSTRACT_SOURCE=cts,_cts_$*)
+
+top-w32-early: $(W32_EARLY_VIEWS) $(W32_SLICE_LEF) build/lro_top_w32/synth.v
+	$(call run_stage,lro_top_w32,floorplan,VIEW_DIR=$(abspath build/lro_slice_w32/abstract/cts))
+	$(call run_stage,lro_top_w32,bump_map,VIEW_DIR=$(abspath build/lro_slice_w32/abstract/cts))
+	$(call run_stage,lro_top_w32,pdn,VIEW_DIR=$(abspath build/lro_slice_w32/abstract/cts))
+	$(call run_stage,lro_top_w32,place,VIEW_DIR=$(abspath build/lro_slice_w32/abstract/cts))
+
+.PHONY: top-w32-early
