@@ -17,7 +17,9 @@ unchanged; each is covered by the development build R13 and by R14, the
 closing pass of release 1.1. R38 is a fault of that closing pass. R39 to
 R41 are faults of the flow found while making the release 1.2 ECO on the
 routed slice (R15), with the RTL of release 1.1 unchanged, and covered again
-by R16, the closing pass of release 1.2.
+by R16, the closing pass of release 1.2. Rows D1 to D4 are risks of the
+32-window derivative (release 2.0), each given as the case that would fail
+without its fix, with the fix as set up for the derivative.
 
 Testbench runs are named as selected by ``+test=NAME``, and the specification
 lists what each run contains. The window-protocol and pipeline models are the
@@ -442,3 +444,50 @@ not been run is marked as such.
        release 1.1's byte for byte.
      - R15 and R16, ``frozen`` at both levels and the DEF comparison of
        ``make eco-top``
+   * - D1
+     - The bitmap is updated six cycles after S0, against a limit of seven.
+       Had placed timing at 32 windows needed a stage after S2's owner
+       compare and another for S3's state muxes, the update would come eight
+       cycles after S0. A stage at S3 without a bypass lets the next segment
+       of a connection read its binding before the decision of the segment
+       ahead of it, so that segment stalls, which is not an allowed stall, or
+       takes a second window.
+     - high
+     - At most one stage may be added between S0 and S6, a stage around S3
+       carries a bypass, and a builder stage lies outside the latency path.
+       As built no stage is added, because the derivative's placed timing
+       met with +86.7 ps at SS (R17).
+     - ``make latency-w32`` (at most 7 cycles) and the 32-window bench's run
+       of one connection back to back, neither run yet
+   * - D2
+     - A macro row of 187.4 um in a 190 um outline fixed at synthesis leaves
+       2.6 um. Had the congestion map called for 4 um more in each builder
+       channel, neither the outline nor the die could have taken it.
+     - medium
+     - The outline is fixed only after a trial placement and global route
+       have set the channel widths. The channels keep 30 and 12 um, and the
+       outline is 187.488 x 98.280 um.
+     - R17 (``runs/r17_w32_trial.rst``), trial global route with no overflow
+       and the builder channels the least loaded
+   * - D3
+     - Written into the shared RTL, release 1.2's FLUSHES patch or a timing
+       fix of the derivative would move the base that release 1.2's patch
+       and the recorded digests are taken against.
+     - medium
+     - The derivative is built from a copy in ``build/w32/src``, which holds
+       the frozen RTL with ``eco/flushes/rtl.patch`` and ``w32/rtl.patch``
+       applied, and ``rtl/`` is not changed for it.
+     - ``make synth-digests`` in CI (release 1.1's synthesized netlists of
+       both levels against ``eco/release_1_1.md5``, release 1.2's patched
+       slice against ``eco/release_1_2_synth.md5``)
+   * - D4
+     - Both releases harden a slice named ``lro_slice`` with different
+       contents, so a merge or library that holds both keeps one of them
+       without an error, and a top build can pick up the other release's
+       abstract.
+     - medium
+     - The derivative's slice is hardened as ``lro_slice_w32``, and each
+       level's views carry its own name.
+     - the derivative's views and a check on the merged top GDS that no
+       ``lro_slice`` structure is present, neither run yet (the check is
+       being added to the project's own checks)

@@ -77,6 +77,32 @@ Chip integration therefore takes again the slice's GDS, netlist, parasitics
 and timing models, the top's GDS and timing models, and can keep every
 abstract, pin placement, scan description and the top's netlist.
 
+32-window derivative
+====================
+
+Release 2.0, in development, is a derivative of release 1.2 with 32 windows
+a slice (doc/specification.rst, "Chipata-LRO specification", chapter
+"32-window derivative"). Release 1.2 remains the shipping design. The
+derivative's top level ``lro_top_w32`` keeps the cell name ``lro_top`` and
+every port of release 1.2, and only ``scan_in`` and ``scan_out`` widen to
+112 bits (doc/interface.rst, "Chipata-LRO interface", section "32-window
+derivative"). Its planned die is 767.232 x 231.120 um, with eight copies of
+the 187.488 x 98.280 um slice ``lro_slice_w32`` and a bump map of its own,
+``flow/lro_top_w32/bump_map.csv``.
+
+The derivative's views will have the files of the table under "Hand-off
+views", written into folders named ``lro_slice_w32/`` and ``lro_top_w32/``
+and with each file named after its level. The slice's abstract, timing
+models and GDS structure are named ``lro_slice_w32``, so they never take the
+place of release 1.2's ``lro_slice`` in a library or merge that holds both
+releases. The merged top GDS holds the structure ``lro_slice_w32`` and no
+structure named ``lro_slice``, and a check of the project's own on the merged
+GDS that confirms this is being added.
+
+None of these views has been written yet. The first full pass of both levels
+is running, and this document gives no measured figure of the derivative
+until that pass is recorded.
+
 Hand-off views
 ==============
 

@@ -923,3 +923,57 @@ Ring and registers
   it.
 * A counter event that reaches its counter in the cycle of a snapshot copy
   appears in that snapshot or the next one.
+
+32-window derivative
+====================
+
+Release 2.0, the derivative with 32 windows a slice, keeps every port name,
+clock, mode, data format, handshake and register of this document. Its slice
+module is ``lro_slice_w32``, and its top module keeps the name ``lro_top``.
+The widths of the scan ports and the number of windows behind the stall for
+windows are the only differences at the ports.
+
+.. list-table:: Scan ports of the derivative
+   :header-rows: 1
+   :widths: 26 18 14 42
+
+   * - module
+     - port
+     - width
+     - parameter
+   * - ``lro_top``
+     - ``scan_in``, ``scan_out``
+     - 112
+     - ``TOP_SCAN_CHAINS`` = 8 + 8 x 13
+   * - ``lro_slice_w32``
+     - ``scan_in``, ``scan_out``
+     - 13
+     - ``SLICE_SCAN_CHAINS``
+
+Chain n uses bit n of ``scan_in`` and ``scan_out``. Each chain holds flops of
+one clock only.
+
+.. list-table:: Scan chains of the derivative by clock
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - module
+     - chains
+     - clock
+   * - ``lro_slice_w32``
+     - 0 to 11
+     - ``clk``
+   * - ``lro_slice_w32``
+     - 12
+     - ``ring_clk``
+   * - ``lro_top``
+     - 0 to 6, and 8 + 13 s to 8 + 13 s + 11 for slice s
+     - ``clk``
+   * - ``lro_top``
+     - 7, and 8 + 13 s + 12 for slice s
+     - ``ring_clk``
+
+A slice of the derivative has 32 window IDs and keeps at most 28 windows
+open. S1 to S3 stall while fewer than five of the 32 IDs are free, and a
+segment that needs a 29th window waits in S3 until a flush or a timeout
+returns an ID (the stall for windows, described under the parser input).

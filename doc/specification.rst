@@ -11,7 +11,9 @@ in ASAP7 at 800 MHz on two levels. The top, ``lro_top``, holds the input path,
 the dispatch spine, the output merge chain and the first register-ring node.
 The slice, ``lro_slice``, is hardened once and placed eight times. Port lists,
 bit maps, registers and the outcome of every collision at the ports are given
-in the interface document.
+in the interface document. This document describes release 1.2, which has
+16 windows a slice. The chapter "32-window derivative" gives the differences
+of release 2.0, a derivative with 32 windows a slice.
 
 Design
 ======
@@ -882,8 +884,11 @@ Trial synthesis in the project flow gave the following counts.
      - 67%
 
 Every trial lies above the estimate, so the rule picks the smallest value, 16,
-which is still 26% over it. At 16 windows ``NUM_BANKS`` is 2, and a
-slice has two flow-cache macros, one window-state macro and two slot banks.
+which is still 26% over it. Release 2.0 takes the plan's value of 32 from the
+same range as a derivative, with its planned sizes corrected to its own
+synthesis (chapter "32-window derivative"). At 16 windows ``NUM_BANKS`` is 2,
+and a slice has two flow-cache macros, one window-state macro and two slot
+banks.
 Once the state of the window IDs that never hold a window was removed (R23),
 the frozen RTL synthesized to 28,839 cells a slice, 20% over the estimate, and
 16,885 at the top. Synthesis now maps register arrays to flops before its
@@ -1221,6 +1226,300 @@ the sum at each of the eight positions must stay within 3%. The method
 ignores the spread of the top's drop across one slice's pins, and it takes
 each slice as one node at the top, which makes the drop at its far pins
 optimistic.
+
+32-window derivative
+====================
+
+Release 2.0, in development, is a derivative of release 1.2 with
+``NUM_WINDOWS`` = 32. It has the function of release 1.2, including the
+FLUSHES counter of that release, and keeps its clocks, modes, port names,
+pipeline, window rules and latency. Release 1.2 remains the shipping,
+signed-off design, and the other chapters of this document describe it. This
+chapter gives what differs in the derivative.
+
+The derivative is hardened on two levels of its own. The slice level
+``lro_slice_w32`` has the module and cell name ``lro_slice_w32``, so that its
+LEF, Liberty and GDS never share a name with release 1.2's ``lro_slice``. The
+top level ``lro_top_w32`` keeps the module name ``lro_top``, which is the
+chip's name. Their sign-off configurations are ``signoff/lro_slice_w32.toml``
+and ``signoff/lro_top_w32.toml``.
+
+Sources
+-------
+
+The released RTL, bench and cases are not changed for the derivative. Make
+builds it from a copy in ``build/w32/src``, which holds the frozen RTL with
+release 1.2's patch (``eco/flushes/rtl.patch``) and the derivative's patch
+(``w32/rtl.patch``) applied in that order. The derivative's patch sets the
+package values ``NUM_WINDOWS`` and ``SLICE_SCAN_CHAINS``, renames the slice
+module, and adapts the copy of the latency check to that name. A change of
+the derivative's RTL, a timing fix included, would go into its own patch and
+not into ``rtl/``, because release 1.2's patch and the recorded netlist
+digests are taken against the frozen RTL. The derivative's RTL is
+frozen at commit f08c292 with no timing fix.
+
+Sizes at 32 windows
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - quantity
+     - value
+     - note
+   * - windows per slice
+     - 32
+     - ``NUM_WINDOWS``
+   * - window ID
+     - 5 bits
+     - ``WINDOW_BITS``, flow-cache entry bits [54:50], with bits [63:55]
+       zero
+   * - windows open at once per slice
+     - 28
+     - ``NUM_WINDOWS`` less the reserve of four kept free after a binding
+   * - window IDs that can hold a window
+     - 0 to 28
+     - ``OPEN_WINDOW_IDS`` = ``NUM_WINDOWS`` - 3 = 29
+   * - slot banks per slice
+     - 4
+     - ``NUM_BANKS = NUM_WINDOWS / 8``
+   * - SRAM macros
+     - 56
+     - 8 x (2 flow cache + 1 window state + 4 slot banks)
+   * - scan chains
+     - 13 a slice, 112 at the top
+     - ``SLICE_SCAN_CHAINS``, ``TOP_SCAN_CHAINS`` = 8 + 8 x 13
+   * - cells per slice, planned
+     - 39,400
+     - 39,379 after synthesis, 11,110 of them flops (R17)
+   * - cells of the top's own logic, planned
+     - 16,900
+     - 16,862 after synthesis (R17)
+
+The plan estimated 24,000 cells a slice and 15,000 at the top. Synthesis of
+the derivative (R17, ``runs/r17_w32_trial.rst``) gives a slice 64% over its
+estimate and 34% larger than release 1.2's patched slice, and the top 12%
+over its estimate. The top's RTL differs from release 1.2 only in the width
+of its scan ports and the name of the slice module it instantiates. Neither
+level was padded or cut, and the planned sizes above are the synthesized ones
+rounded up. Most of the growth lies in S3's per-window state, the builder's
+job queue and the age scanner. R17 gives the cell count of every unit.
+
+Window IDs and sized structures
+-------------------------------
+
+The window-ID reserve is the same rule as in release 1.2. S3 holds its
+segment while fewer than five IDs are free, so after a binding at least four
+of the 32 IDs stay free and at most 28 windows are open in a slice. The ID
+that S3 takes is the second-lowest free ID and is never above
+``NUM_WINDOWS`` - 4 (28). IDs 29 to 31 are taken only by S6, for lone
+elements of reasons 11, 12 and 13, and never hold a window. The window count
+sets the size of the following structures. Every other part of the slice is
+that of release 1.2.
+
+.. list-table:: Structures sized by the window count
+   :header-rows: 1
+   :widths: 52 22 26
+
+   * - structure
+     - size
+     - parameter
+   * - S2's owner compare, S3's per-window state with its muxes, S6's fresh,
+       flushed and flags registers, and the open flags of the free list
+     - 29 entries
+     - ``OPEN_WINDOW_IDS``
+   * - free and sent flags of the free list, and its search for the lowest
+       and second-lowest free ID
+     - 32 IDs
+     - ``NUM_WINDOWS``
+   * - builder job queue
+     - 32 jobs and the head register
+     - ``NUM_WINDOWS``
+   * - age scanner sweep
+     - 32 cycles, one ID a cycle
+     - ``NUM_WINDOWS``
+   * - slot store
+     - 4 banks of 256 rows
+     - ``NUM_BANKS``
+   * - window-state macro (32 x 46)
+     - one row per ID
+     - unchanged macro
+
+Slot g = window x 32 + slot is held in bank g mod 4, which is slot[1:0], at
+row g / 4, which is {window, slot[4:2]}. The 32 windows of eight rows each
+fill every row of the four banks. The age scanner visits each window ID once
+per tick (32 cycles), and its visits to IDs 29 to 31 find no window. The
+forwarding compare of the bitmap loop compares 5-bit window IDs.
+
+Timing and latency
+------------------
+
+Placement of the derivative slice at the SS corner with ideal clocks, the
+SDC's derates and 40 ps of setup uncertainty closes with a worst setup slack
+of +86.7 ps (R17). The worst path runs from S2's connection register through
+the owner compare into S3's limit register. No pipeline stage is added, and
+the bitmap of a window holds a segment's bit six cycles after S0, as in
+release 1.2, against the limit of seven.
+
+The limit of seven cycles leaves room for one added stage between S0 and
+S6 at most. A stage in or around S3 must carry a bypass of S3's decision to
+the next segment, because without it the next segment of a connection would
+read its binding before the decision of the segment ahead of it and would
+then stall, which is not an allowed stall, or take a second window. A stage
+added to the builder lies outside the latency path.
+
+Slice outline at 32 windows
+---------------------------
+
+The floorplan script of release 1.2 (``flow/lro_slice/floorplan.tcl``)
+places the derivative's macros unchanged. It puts the slot banks in facing
+pairs, each pair around a 12 um builder channel, and the second pair abuts
+the back of the first. The window-state macro stands below slot bank 1 with
+its pins facing west toward the merge logic, and every port is on the south
+edge as in release 1.2.
+
+.. list-table:: Macro row as placed, west to east
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - item
+     - orientation
+     - width (um)
+     - height (um)
+   * - flow cache 0 (fakeram7_64x256), pins east
+     - MY
+     - 33.25
+     - 46.80
+   * - way-compare channel
+     -
+     - 30.108
+     -
+   * - flow cache 1, pins west
+     - R0
+     - 33.25
+     - 46.80
+   * - slot bank 0 (fakeram_256x64), abutting flow cache 1
+     - MY
+     - 16.72
+     - 42.00
+   * - builder channel of banks 0 and 1
+     -
+     - 12
+     -
+   * - slot bank 1
+     - R0
+     - 16.72
+     - 42.00
+   * - slot bank 2, abutting the back of slot bank 1
+     - MY
+     - 16.72
+     - 42.00
+   * - builder channel of banks 2 and 3
+     -
+     - 12
+     -
+   * - slot bank 3, back on the east edge
+     - R0
+     - 16.72
+     - 42.00
+   * - window state (fakeregfile_32x46), below slot bank 1, pins west
+     -
+     - 6.08
+     - 16.80
+
+The channel widths were set by a trial placement and global route of the
+derivative slice before the outline was fixed (R17). Global routing ended
+with no overflow. The way-compare channel is the busiest region, with a mean
+of 68.4% of gcell capacity and a 95th percentile of 88.9%, and the two
+builder channels are the least loaded, with means of 54.3% and 50.9%. The
+channels therefore keep 30 and 12 um.
+
+The macro row is 2 x 33.25 + 30 + 4 x 16.72 + 2 x 12 = 187.38 um wide, which
+rounds up to 434 sites of 0.432 um (187.488 um). The way-compare channel
+takes the 0.108 um of rounding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - count
+     - area (um2)
+   * - fakeram7_64x256 (33.25 x 46.80)
+     - 2
+     - 3,112.2
+   * - fakeregfile_32x46 (6.08 x 16.80)
+     - 1
+     - 102.1
+   * - fakeram_256x64 (16.72 x 42.00)
+     - 4
+     - 2,809.0
+   * - macros
+     -
+     - 6,023.3
+   * - standard cells of the scan-inserted netlist (R17)
+     -
+     - 6,916.3
+   * - core area, 187.488 x 98.010
+     -
+     - 18,375.7
+   * - utilization, 6,916.3 / (18,375.7 - 6,023.3)
+     -
+     - 55.99%
+
+The target of 56% needs 6,916.3 / 0.56 + 6,023.3 = 18,373.8 um2 of core,
+which over 187.488 um is 98.00 um and rounds up to 363 rows of 0.27 um
+(98.010 um). One more row at the port edge gives the outline of
+187.488 x 98.280 um. The outline is fixed in ``flow/lro_slice_w32/setup.tcl``
+and does not follow later netlists. The floorplan stops with an error if a
+fixed outline is narrower than the macro row.
+
+Top outline at 32 windows
+-------------------------
+
+The top keeps release 1.2's arrangement of two rows of four slices with the
+spine between them, 4.32 um channels, 2.16 um margins, signal routing up to
+M7 and power on M8 and M9. Its width is
+4 x 187.488 + 3 x 4.32 + 2 x 2.16 = 767.232 um and its height
+2 x 98.280 + 30.24 + 2 x 2.16 = 231.120 um.
+
+Power and IR drop
+-----------------
+
+The bump array keeps its 50 um pitch over the whole top and has its own map,
+``flow/lro_top_w32/bump_map.csv``. Because the die is larger, each slice
+sits at a new offset to the bumps, and the IR check covers all eight slice
+positions of the derivative again. The split of the limit stays at 0.6%
+inside the slice and 1.8% from the bumps to the slice pins. The two extra
+slot banks add 4.0 mW of macro power a slice at one access per cycle, so the
+macros draw 6 x 2.0 + 0.8 = 12.8 mW per slice and 102.4 mW in all.
+
+Scan chains
+-----------
+
+The slice has 13 chains of at most 1,000 flops each. Chains 0 to 11 are
+``clk`` chains and chain 12 is the ``ring_clk`` chain. The top has
+8 + 8 x 13 = 112 chains. Its own chains 0 to 6 are ``clk`` chains and chain
+7 is a ``ring_clk`` chain, as in release 1.2. The chains of slice s are
+chains 8 + 13 s to 8 + 13 s + 12, of which chain 8 + 13 s + 12 is on
+``ring_clk`` and the others on ``clk``. The scan constraints and the stitch
+stage take the chain count from the ports.
+
+Verification at 32 windows
+--------------------------
+
+The derivative is verified by the release 1.2 bench regenerated at 32
+windows, with its own cases in ``tests/cases/w32/``, because the bench
+refuses a case made for another ``NUM_WINDOWS``. ``make latency-w32`` runs
+the derivative's copy of the latency check, with the same limit of seven
+cycles from the capture at the slice input to the window-state write of the
+merge.
+
+R17 ran synthesis of both levels and the placement and global route of the
+slice. The clock trees, scan stitching, detailed routing, IR analysis and
+sign-off of the derivative, its bench and its latency check have no recorded
+result yet.
 
 Rules for hard cases
 ====================
