@@ -4,14 +4,18 @@ load_design $level_dir/floorplan.odb
 set die [[ord::get_db_block] getDieArea]
 set width [microns [$die dx]]
 set height [microns [$die dy]]
-set columns [expr {int(floor(($width - $bump_pad) / $bump_pitch)) + 1}]
-set rows [expr {int(floor(($height - $bump_pad) / $bump_pitch)) + 1}]
+set core [[ord::get_db_block] getCoreArea]
+
+# Columns and rows are counted over the core, since a pad that overhangs it
+# covers only one M9 strap of its net.
+set columns [expr {int(floor(([microns [$core dx]] - $bump_pad) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(([microns [$core dy]] - $bump_pad) / $bump_pitch)) + 1}]
 set x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
 set y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
 
 # Pad centres sit midway between a VDD and a VSS strap of M9, so that every
 # pad covers two straps of its own net.
-set core_x [microns [[[ord::get_db_block] getCoreArea] xMin]]
+set core_x [microns [$core xMin]]
 set half_pitch [expr {$m9_strap_pitch / 2}]
 set x0 [expr {$core_x + round(($x0 - $core_x) / $half_pitch) * $half_pitch}]
 
