@@ -112,6 +112,16 @@ if {[llength $loose] > 0} {
 }
 utl::info FLW 82 [format "power of %d instances set, %.4f mW in all" $count [expr {$total * 1e3}]]
 
+# A bump map of another die can still put its feed points on M9 straps of
+# this one, so the die it names must be the top's.
+if {[info exists ::env(IR_BUMP_DIE)]} {
+  lassign $::env(IR_BUMP_DIE) map_width map_height
+  set die [$block getDieArea]
+  if {abs($map_width - [ord::dbu_to_microns [$die dx]]) > 1e-3 || abs($map_height - [ord::dbu_to_microns [$die dy]]) > 1e-3} {
+    utl::error FLW 87 "the bump map was made for a die of $map_width x $map_height um, not for this one"
+  }
+}
+
 # feed points
 # A block is fed at its own pins. At the top, every point of the source
 # file must lie on an M9 strap of its net, or PSM would move it to the

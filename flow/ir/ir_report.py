@@ -16,7 +16,6 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "flow" / "ir" / "ir.tcl"
-SLICE_MASTER = "lro_slice"
 RAILS = ("VDD", "VSS")
 
 # fixed SRAM figures in W, whatever the power run says
@@ -79,15 +78,15 @@ def read_power(path):
     return rows
 
 
-def power_table(rows, scale, block_watts, path):
+def power_table(rows, scale, slice_master, block_watts, path):
     """Each instance's scaled power in W, and the total."""
     table = {}
     for name, (cell, watts) in rows.items():
         if cell in MACRO_WATTS:
             table[name] = MACRO_WATTS[cell] * scale
-        elif cell == SLICE_MASTER:
+        elif cell == slice_master:
             if block_watts is None:
-                raise Failure(f"{name} is a {SLICE_MASTER} but the slice's power is not known here")
+                raise Failure(f"{name} is a {slice_master} but the slice's power is not known here")
             table[name] = block_watts
         else:
             table[name] = watts * scale
@@ -100,6 +99,9 @@ def power_table(rows, scale, block_watts, path):
 def feed_points(sources, bump_map, size, volts, out):
     """Writes one -vsrc file a rail from the pads' feed points, after holding each point to a pad of its net."""
     bumps = []
+    die = re.search(r"die of ([\d.]+) x ([\d.]+) um", Path(bump_map).read_text())
+    if not die:
+        raise Failure(f"{bump_map} does not name the die it was made for")
     with open(bump_map) as stream:
         for row in csv.reader(line for line in stream if not line.startswith("#")):
             if row[0] == "bump":
@@ -137,7 +139,8 @@ def feed_points(sources, bump_map, size, volts, out):
         with open(files[net], "w") as stream:
             for _, x, y in points[net]:
                 stream.write(f"{x:.3f},{y:.3f},{size:.3f},{level}\n")
-    return files, {net: len(points[net]) for net in RAILS}, {net: sum(bump[1] == net for bump in bumps) for net in RAILS}
+    counts = {net: len(points[net]) for net in RAILS}, {net: sum(bump[1] == net for bump in bumps) for net in RAILS}
+    return files, *counts, f"{die[1]} {die[2]}"
 
 
 def openroad(args, step, out, environment):
@@ -200,6 +203,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice-odb", default="build/lro_slice/final.odb")
     parser.add_argument("--top-odb", default="build/lro_top/final.odb")
+    parser.add_argument("--slice-master", default="lro_slice", help="the slice's cell in the top's power table")
     parser.add_argument("--slice-power", help="instances.tsv of the slice's sign-off power run")
     parser.add_argument("--top-power", help="instances.tsv of the top's sign-off power run")
     parser.add_argument("--activity-default", action="store_true",
@@ -259,19 +263,19 @@ def run(args, out):
     slice_rows, top_rows = read_power(slice_tsv), read_power(top_tsv)
     (out / "slice").mkdir(parents=True, exist_ok=True)
     (out / "top").mkdir(parents=True, exist_ok=True)
-    slice_table = power_table(slice_rows, args.scale, None, out / "slice" / "power.tsv")
+    slice_table = power_table(slice_rows, args.scale, args.slice_master, None, out / "slice" / "power.tsv")
     slice_watts = sum(slice_table.values())
-    top_table = power_table(top_rows, args.scale, slice_watts, out / "top" / "power.tsv")
-    slices = sorted((name for name, (cell, _) in top_rows.items() if cell == SLICE_MASTER), key=slice_index)
+    top_table = power_table(top_rows, args.scale, args.slice_master, slice_watts, out / "top" / "power.tsv")
+    slices = sorted((name for name, (cell, _) in top_rows.items() if cell == args.slice_master), key=slice_index)
     if len(slices) != 8:
-        raise Failure(f"the top's power table names {len(slices)} instances of {SLICE_MASTER}, not eight")
-    vsrc, point_count, bump_count = feed_points(sources, bump_map, args.feed_size, volts, out / "top")
+        raise Failure(f"the top's power table names {len(slices)} instances of {args.slice_master}, not eight")
+    vsrc, point_count, bump_count, bump_die = feed_points(sources, bump_map, args.feed_size, volts, out / "top")
 
     # both grids
     common = {"IR_VOLTS": str(volts), "IR_CONNECT": "1" if args.connect_supplies else "0"}
     jobs = {"slice": {"IR_ODB": str(slice_odb), "IR_POWER": str(out / "slice" / "power.tsv")},
             "top": {"IR_ODB": str(top_odb), "IR_POWER": str(out / "top" / "power.tsv"),
-                    "IR_VSRC_VDD": str(vsrc["VDD"]), "IR_VSRC_VSS": str(vsrc["VSS"])}}
+                    "IR_VSRC_VDD": str(vsrc["VDD"]), "IR_VSRC_VSS": str(vsrc["VSS"]), "IR_BUMP_DIE": bump_die}}
     with ThreadPoolExecutor(2) as pool:
         done = {level: pool.submit(openroad, args, "grid", out / level, common | env) for level, env in jobs.items()}
         logs = {}

@@ -236,9 +236,11 @@ def flush(args):
                                "give --slice-netlist and --slice-report")
         slice_report = read_report(args.slice_report)
         slice_modules = netlist.read(args.slice_netlist)
-        if "lro_slice" not in slice_modules:
-            raise RuntimeError(f"{args.slice_netlist} has no lro_slice module")
-        slice_chains = Chains(slice_modules["lro_slice"])
+        blocks = sorted({master for master, _ in top.instances.values() if master in slice_modules})
+        if len(blocks) != 1:
+            raise RuntimeError(f"{args.slice_netlist} defines {len(blocks)} of the masters that {top_name} "
+                               f"instantiates ({', '.join(blocks) or 'none'}), not one slice module")
+        slice_chains = Chains(slice_modules[blocks[0]])
         netlist_paths.append(args.slice_netlist)
         all_modules.append(slice_modules)
         per_slice = len(slice_report)

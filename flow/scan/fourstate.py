@@ -7,10 +7,10 @@ import sys
 
 import netlist
 
-# the outputs that say whether a port transfers, by level
+# the outputs that say whether a port transfers, by kind of level
 CONTROLS = {
-    "lro_slice": ("seg_credit", "agg_valid", "ring_out"),
-    "lro_top": ("seg_ready", "dma_valid", "ring_out"),
+    "slice": ("seg_credit", "agg_valid", "ring_out"),
+    "top": ("seg_ready", "dma_valid", "ring_out"),
 }
 CLK_PS = 1250
 RING_CLK_PS = 5000
@@ -94,21 +94,26 @@ def main():
 
 def run(args):
     modules = netlist.read(args.netlist)
-    level = next((name for name in CONTROLS if name in modules), None)
-    if level is None:
-        raise RuntimeError(f"{args.netlist} holds neither {' nor '.join(CONTROLS)}")
+    instantiated = {master for module in modules.values() for master, _ in module.instances.values()}
+    roots = [name for name in modules if name not in instantiated]
+    if len(roots) != 1:
+        raise RuntimeError(f"{args.netlist} has {len(roots)} modules that nothing instantiates, not one")
+    level = roots[0]
+    module = modules[level]
+
+    # The level's kind follows from its ports, since the derivative renames the slice.
+    kinds = [kind for kind, controls in CONTROLS.items() if all(name in module.ports for name in controls)]
+    if len(kinds) != 1:
+        raise RuntimeError(f"the ports of {level} match {len(kinds)} of the levels' control sets "
+                           f"({'; '.join(', '.join(controls) for controls in CONTROLS.values())}), not one")
+    controls = CONTROLS[kinds[0]]
     paths = [args.netlist]
     designs = [modules]
-    if level == "lro_top":
+    if kinds[0] == "top":
         if not args.slice_netlist:
             raise RuntimeError("the top needs --slice-netlist")
         paths.append(args.slice_netlist)
         designs.append(netlist.read(args.slice_netlist))
-    module = modules[level]
-    controls = CONTROLS[level]
-    for name in controls:
-        if name not in module.ports:
-            raise RuntimeError(f"{level} has no port {name}")
 
     bench = testbench(module, controls, not args.no_reset)
     output = netlist.simulate(args.work, paths, designs, bench, "reset_tb", args.timeout)

@@ -25,6 +25,7 @@ proc input_file {path} {
 }
 
 set design [setting FLAT_DESIGN lro_top]
+set slice_master [setting FLAT_SLICE_MASTER lro_slice]
 set mode [setting MODE]
 set corner [setting CORNER]
 set out_dir [file normalize [setting FLAT_DIR build/flat_timing/$design/${mode}_$corner]]
@@ -102,12 +103,12 @@ set copies {}
 if {$design eq "lro_top"} {
   read_parasitics $top_spef
   foreach cell [get_cells *] {
-    if {[get_property $cell ref_name] eq "lro_slice"} {
+    if {[get_property $cell ref_name] eq $slice_master} {
       lappend copies [get_full_name $cell]
     }
   }
   if {[llength $copies] != 8} {
-    give_up "$top_netlist holds [llength $copies] copies of lro_slice, not 8"
+    give_up "$top_netlist holds [llength $copies] copies of $slice_master, not 8"
   }
   foreach copy $copies {
     read_parasitics $slice_spef -path $copy

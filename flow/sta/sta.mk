@@ -3,6 +3,7 @@ PYTHON_EXE ?= python3
 
 # flat timing of the top with every slice copy, or of the slice alone
 FLAT_DESIGN ?= lro_top
+FLAT_SLICE_MASTER ?= lro_slice
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_JOBS ?= 2
@@ -21,7 +22,7 @@ flat-timing:
 	@rm -rf $(FLAT_ROOT)
 	@mkdir -p $(FLAT_ROOT)
 	@printf '%s\n' $(FLAT_SESSIONS) | \
-	  FLAT_DESIGN=$(FLAT_DESIGN) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF) \
+	  FLAT_DESIGN=$(FLAT_DESIGN) FLAT_SLICE_MASTER=$(FLAT_SLICE_MASTER) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF) \
 	  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) \
 	  xargs -P $(FLAT_JOBS) -I @ sh -c 'mkdir -p $(FLAT_ROOT)/$$0 && \
 	    MODE=$${0%_*} CORNER=$${0#*_} FLAT_DIR=$(FLAT_ROOT)/$$0 \
