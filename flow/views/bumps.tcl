@@ -1,11 +1,13 @@
 read_db $level_dir/final.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set out_dir $build_root/views/$level
+set out_dir [env_or VIEWS_DIR $build_root/views]/$level
 file mkdir $out_dir
 
 # bump map against the routed die
+set bump_map [env_or BUMP_MAP $bump_map]
 set bumps {}
+set map_width ""
 set in [open $bump_map]
 while {[gets $in line] >= 0} {
   if {[regexp {die of ([0-9.]+) x ([0-9.]+) um} $line -> map_width map_height]} {
@@ -23,6 +25,9 @@ while {[gets $in line] >= 0} {
   lappend bumps $name $net $x $y $pad
 }
 close $in
+if {$map_width eq ""} {
+  utl::error FLW 94 "$bump_map does not name the die it was made for"
+}
 if {[llength $bumps] == 0} {
   utl::error FLW 92 "$bump_map lists no bumps"
 }

@@ -2,5 +2,6 @@
 # parent reaches the top only at its pins: signals on M4 and M6 at the west
 # and east edges, and the M9 straps of VDD and VSS under the bumps.
 read_db $level_dir/final.odb
-file mkdir $build_root/views/$level
-write_abstract_lef -bloat_occupied_layers $build_root/views/$level/$design.lef
+set out_dir [env_or VIEWS_DIR $build_root/views]/$level
+file mkdir $out_dir
+write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef

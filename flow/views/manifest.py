@@ -10,7 +10,6 @@ import subprocess
 import sys
 import textwrap
 
-LEVELS = ("lro_slice", "lro_top")
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
 
@@ -19,28 +18,32 @@ def fail(message):
     sys.exit(f"views: {message}")
 
 
-def expected(build):
+def expected(args):
     """{path in the views folder: (writer, source)} of every view."""
+    build = args.build
+    slice_level, top = args.levels
+    modules = {slice_level: slice_level, top: args.top_module}
     views = {}
-    for level in LEVELS:
+    for level, constraints in zip(args.levels, args.constraints):
         final = f"{build}/{level}/final"
         views[f"{level}/{level}.gds"] = ("KLayout def2stream.py (flow/flow.mk), copied", f"{final}.gds")
         views[f"{level}/{level}.v"] = ("flow/lib/final.tcl, copied", f"{final}.v")
         for corner in CORNERS:
             views[f"{level}/{level}_{corner}.lib"] = (
                 "flow/lib/abstract.tcl and flow/lib/view_limits.py, copied",
-                f"{build}/{level}/abstract/{level}_{corner}.lib")
+                f"{build}/{level}/abstract/{modules[level]}_{corner}.lib")
             views[f"{level}/{level}_{corner}.spef"] = ("flow/lib/final.tcl, copied", f"{final}.spef")
         for mode in MODES:
             views[f"{level}/{level}_{mode}.sdc"] = (
-                "flow/views/sdc.tcl", f"{final}.odb, {final}.spef, constraints/{level}_{mode}.sdc")
-    views["lro_slice/lro_slice_scan.json"] = ("flow/views/scan_chains.tcl", f"{build}/lro_slice/final.odb")
-    views["lro_top/lro_top_scan.json"] = ("flow/views/scan_chains.tcl",
-                                          f"{build}/lro_top/final.odb, lro_slice/lro_slice_scan.json")
-    views["lro_slice/lro_slice.lef"] = ("flow/lib/lef.tcl, checked by flow/views/lef_outline.py, copied",
-                                        f"{build}/lro_slice/abstract/lro_slice.lef")
-    views["lro_top/lro_top.lef"] = ("flow/views/lef.tcl", f"{build}/lro_top/final.odb")
-    views["lro_top/bumps.png"] = ("flow/views/bumps.tcl", f"{build}/lro_top/final.odb, flow/lro_top/bump_map.csv")
+                "flow/views/sdc.tcl", f"{final}.odb, {final}.spef, constraints/{constraints}_{mode}.sdc")
+    views[f"{slice_level}/{slice_level}_scan.json"] = ("flow/views/scan_chains.tcl",
+                                                       f"{build}/{slice_level}/final.odb")
+    views[f"{top}/{top}_scan.json"] = ("flow/views/scan_chains.tcl",
+                                       f"{build}/{top}/final.odb, {slice_level}/{slice_level}_scan.json")
+    views[f"{slice_level}/{slice_level}.lef"] = ("flow/lib/lef.tcl, checked by flow/views/lef_outline.py, copied",
+                                                 f"{build}/{slice_level}/abstract/{slice_level}.lef")
+    views[f"{top}/{top}.lef"] = ("flow/views/lef.tcl", f"{build}/{top}/final.odb")
+    views[f"{top}/bumps.png"] = ("flow/views/bumps.tcl", f"{build}/{top}/final.odb, {args.bump_map}")
     return views
 
 
@@ -72,10 +75,11 @@ def operating_point(path):
     return float(voltage.group(1)), float(temperature.group(1))
 
 
-def scan_chains(views):
+def scan_chains(views, levels):
     """Each level's chains by index, with the top's block chains checked against the slice's."""
+    top = levels[1]
     chains = {}
-    for level in LEVELS:
+    for level in levels:
         path = os.path.join(views, f"{level}/{level}_scan.json")
         try:
             with open(path) as handle:
@@ -85,12 +89,12 @@ def scan_chains(views):
         for index, chain in chains[level].items():
             if "flops" in chain and chain["length"] != len(chain["flops"]):
                 fail(f"chain {index} of {path} has a length of {chain['length']} and {len(chain['flops'])} flops")
-    for index, chain in chains["lro_top"].items():
+    for index, chain in chains[top].items():
         if "block" not in chain:
             continue
         inner = chains.get(chain["block"]["master"], {}).get(chain["block"]["chain"])
         if inner is None or inner["length"] != chain["length"]:
-            fail(f"chain {index} of lro_top_scan.json does not agree with the chain of "
+            fail(f"chain {index} of {top}_scan.json does not agree with the chain of "
                  f"{chain['block']['master']} that it runs through")
     return chains
 
@@ -117,14 +121,24 @@ def main():
     parser.add_argument("--views", required=True, help="the views folder")
     parser.add_argument("--build", required=True, help="the build root as the make file names it")
     parser.add_argument("--kit", default="flow/lib/kit.tcl")
+    parser.add_argument("--levels", nargs=2, default=["lro_slice", "lro_top"], metavar=("SLICE", "TOP"))
+    parser.add_argument("--top-module", help="the top's module, which names its Liberty abstract (default TOP)")
+    parser.add_argument("--constraints", nargs=2, metavar=("SLICE", "TOP"),
+                        help="names of the levels' constraints/NAME_MODE.sdc (default the levels)")
+    parser.add_argument("--bump-map", default="flow/lro_top/bump_map.csv")
+    parser.add_argument("--target", default="make views (flow/views.mk)", help="what wrote the views, for the text")
     args = parser.parse_args()
+    args.top_module = args.top_module or args.levels[1]
+    args.constraints = args.constraints or args.levels
+    levels = args.levels
+    slice_level, top = levels
 
-    views = expected(args.build)
+    views = expected(args)
     for name in views:
         path = os.path.join(args.views, name)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             fail(f"{path} is missing or empty")
-    for level in LEVELS:
+    for level in levels:
         for name in os.listdir(os.path.join(args.views, level)):
             if f"{level}/{name}" not in views:
                 fail(f"{level}/{name} in {args.views} is no view of this list; remove it")
@@ -134,21 +148,21 @@ def main():
     process = corner_process(args.kit)
     corners = [("corner", "process", "voltage", "temperature")]
     for corner in CORNERS:
-        points = {operating_point(os.path.join(args.views, f"{level}/{level}_{corner}.lib")) for level in LEVELS}
+        points = {operating_point(os.path.join(args.views, f"{level}/{level}_{corner}.lib")) for level in levels}
         if len(points) != 1:
-            fail(f"the {corner} views of {' and '.join(LEVELS)} declare different operating points")
+            fail(f"the {corner} views of {' and '.join(levels)} declare different operating points")
         if corner not in process:
             fail(f"{args.kit} gives no process for the {corner} corner")
         voltage, temperature = points.pop()
         corners.append((corner, process[corner], f"{voltage:.2f} V", f"{temperature:g} C"))
 
-    for level in LEVELS:
+    for level in levels:
         if len({sums[f"{level}/{level}_{corner}.spef"] for corner in CORNERS}) != 1:
             fail(f"the SPEF files of {level} differ, but the kit has one extraction")
 
-    chains = scan_chains(args.views)
+    chains = scan_chains(args.views, levels)
     scan_rows = [("level", "chains", "own flops", "chains through a slice")]
-    for level in LEVELS:
+    for level in levels:
         own = sum(chain["length"] for chain in chains[level].values() if "flops" in chain)
         through = sum(1 for chain in chains[level].values() if "block" in chain)
         scan_rows.append((level, str(len(chains[level])), str(own), str(through)))
@@ -157,7 +171,7 @@ def main():
     files += [(name, writer, source) for name, (writer, source) in sorted(views.items())]
 
     paragraphs = [
-        f"The views below were written by make views (flow/views.mk) from the final databases under "
+        f"The views below were written by {args.target} from the final databases under "
         f"{args.build}. {checkout()} The work folder beside them holds the sessions' logs and run-time "
         "copies of kit files, and is no view.",
         "Voltage and temperature are those that the Liberty views declare. The Liberty views are timing "
@@ -172,12 +186,12 @@ def main():
         "routed database with its parasitics and propagated clocks. Port budgets are given against the "
         "clock arrival at one register's clock pin (-reference_pin), the register nearest the mean "
         "arrival of its clock at the three corners.",
-        "The slice abstract (lro_slice/lro_slice.lef) is clipped to its SIZE when it is written, since "
+        f"The slice abstract ({slice_level}/{slice_level}.lef) is clipped to its SIZE when it is written, since "
         "write_abstract_lef bloats the obstructions past the top edge, and it is refused when any pin "
         "or obstruction shape lies outside that outline.",
-        "In lro_top/bumps.png the filled pads are VDD and the open ones VSS, each labelled with its bump "
+        f"In {top}/bumps.png the filled pads are VDD and the open ones VSS, each labelled with its bump "
         "and net, over the M9 straps and the slice outlines.",
-        "Each scan description (lro_slice_scan.json, lro_top_scan.json) is traced in the routed netlist "
+        f"Each scan description ({slice_level}_scan.json, {top}_scan.json) is traced in the routed netlist "
         "of final.odb, from each scan_in port through buffers and inverters to exactly one SI pin, and "
         "from each flop's QN on to the next, until the scan_out port of the same index. The flow's own "
         "chain report is not read. In shift mode scan_en and test_mode must be held at 1, as the "

@@ -1,8 +1,9 @@
 read_db $level_dir/final.odb
 set block [ord::get_db_block]
-set out_dir $build_root/views/$level
+set views_dir [env_or VIEWS_DIR $build_root/views]
+set out_dir $views_dir/$level
 file mkdir $out_dir
-set path $out_dir/${design}_scan.json
+set path $out_dir/${level}_scan.json
 file delete $path
 
 set shift_ports {scan_en test_mode}
@@ -117,7 +118,7 @@ proc stop_name {stop} {
 # The description is read line by line as this script writes it, with a
 # chain's header on one line and its flops one a line.
 proc block_chains {master} {
-  set description $::build_root/views/$master/${master}_scan.json
+  set description $::views_dir/$master/${master}_scan.json
   if {![file exists $description]} {
     utl::error FLW 121 "$description does not exist; the scan chains of $master are written first"
   }

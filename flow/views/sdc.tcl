@@ -1,4 +1,5 @@
-set out_dir $build_root/views/$level
+set views_dir [env_or VIEWS_DIR $build_root/views]
+set out_dir $views_dir/$level
 file mkdir $out_dir
 
 # corners and parasitics
@@ -9,7 +10,7 @@ file mkdir $out_dir
 # writes its own copies: under make -j2 the sessions of one level's two modes
 # wrote the same files at once, and one of them read a half-written copy
 # (STA-0164, R12's closing pass).
-set liberty_dir $build_root/views/work/liberty/${level}_[file rootname [file tail $sdc_file]]
+set liberty_dir $views_dir/work/liberty/${level}_[file rootname [file tail $sdc_file]]
 file mkdir $liberty_dir
 set view_corners {slow typical fast}
 source $platform_dir/liberty_suppressions.tcl
@@ -41,6 +42,6 @@ foreach corner $view_corners {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $out_dir/[file tail $sdc_file]
+write_sdc -no_timestamp [env_or SDC_VIEW $out_dir/[file tail $sdc_file]]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
