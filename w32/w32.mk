@@ -123,3 +123,4 @@ top-w32-early: $(W32_EARLY_VIEWS) $(W32_SLICE_LEF) build/lro_top_w32/synth.v
 	$(call run_stage,lro_top_w32,place,VIEW_DIR=$(abspath build/lro_slice_w32/abstract/cts))
 
 .PHONY: top-w32-early
+-include w32/checks.mk
