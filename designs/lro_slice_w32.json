@@ -79,7 +79,8 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=mixed",
-      "+test=empty_flush"
+      "+test=empty_flush",
+      "+test=windows"
     ]
   },
   "spec": "doc/specification.rst",
