@@ -78,7 +78,7 @@ cells: synth
 
 # continuous integration
 test: lock bench-top bench-slice early-slice early-top check-floorplan-lro_slice \
-    eco-cases-check bench-slice-eco bench-top-eco synth-digests
+    eco-cases-check bench-slice-eco bench-top-eco synth-digests test-w32
 
 lock:
 	signoff lock
