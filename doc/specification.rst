@@ -1511,15 +1511,61 @@ Verification at 32 windows
 
 The derivative is verified by the release 1.2 bench regenerated at 32
 windows, with its own cases in ``tests/cases/w32/``, because the bench
-refuses a case made for another ``NUM_WINDOWS``. ``make latency-w32`` runs
+refuses a case made for another ``NUM_WINDOWS``. The bench of the copy
+(``w32/bench.patch``) reads those cases and adds a twelfth run,
+``windows``, which works the window IDs in every slice.
+
+* 28 windows are opened with random flags, and the stall-for-windows count
+  must stay at zero while they open.
+* Two more connections then wait in S3 until a timeout frees IDs. The count
+  must read between 250 and 100,000 cycles, and the first of them must leave
+  S3 between 300 and 20,000 cycles after it was taken.
+* With 27 windows open and ``dma_ready`` low, three duplicates and one
+  misaligned segment take the last IDs, so ID 31 is in use and the free list
+  is empty.
+* ``rst_n`` alone is asserted with 28 windows open and segments waiting, and
+  windows open again from the first cycle after its release.
+* A PSH segment above a hole is sent in every window ID, followed by a slide,
+  and the highest window is closed first before the slice opens 28 again.
+
+The ``stream`` run also requires the stall-for-windows count to stay at zero,
+since one connection alone never waits for a window. ``make latency-w32`` runs
 the derivative's copy of the latency check, with the same limit of seven
 cycles from the capture at the slice input to the window-state write of the
-merge.
+merge. ``make test-w32``, part of CI, runs the check of the cases against the
+model's, bench, coverage and mutants of both derivative configurations, and
+the latency check.
 
-R17 ran synthesis of both levels and the placement and global route of the
-slice. The clock trees, scan stitching, detailed routing, IR analysis and
-sign-off of the derivative, its bench and its latency check have no recorded
-result yet.
+.. list-table:: Function checks of the derivative (commit ea61102)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - check
+     - ``lro_slice_w32``
+     - ``lro_top_w32``
+   * - bench
+     - 12 runs pass
+     - 12 runs pass, ``bench_accept_pct`` 100
+   * - line and branch coverage
+     - 100%, 99.7%
+     - 100%, 99.8%
+   * - mutants caught, all and control logic
+     - 28 of 30, 19 of 20
+     - 26 of 30, 18 of 20
+   * - latency, slice input to bitmap
+     - 6 cycles
+     -
+
+The top's six survivors over both draws are an ``lro_sync`` reset mutant of
+the kind listed under "Mutants that the bench does not catch", the empty-job flag of
+the builder's job word, which is always 0 since release 1.2 because an empty
+flush queues no job, and a write enable of slot bank 2 stuck at 1, whose old
+word is rewritten before every read. Three need narrow sequences that the
+bench does not make: a phantom close that shows only when a freed ID is
+reused before a pending release, a flow-cache patch constant that needs four
+queued writes, and the range-end flag of window 23 stuck at 0, which needs a
+misaligned top beyond 32 slots and two PSH segments before the release. None
+of these was proved unobservable. The top is at the bar of 26 of 30.
 
 Rules for hard cases
 ====================
