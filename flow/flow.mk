@@ -95,7 +95,7 @@ build/$(1)/final.gds: build/$(1)/final.def $($(1)_GDS_INPUTS)
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output build/$(1)/gds/klayout.lyt \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS) --reference-dir build/$(1) \
 	  > build/$(1)/logs/gds.log 2>&1
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(or $($(1)_DESIGN),$(1)) -rd in_def=build/$(1)/final.def \
 	  -rd in_files="$(CELL_GDS) $($(1)_GDS_INPUTS)" -rd seal_file= -rd layer_map= \
 	  -rd out_file=build/$(1)/gds/$(1).gds -rd tech_file=build/$(1)/gds/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py >> build/$(1)/logs/gds.log 2>&1 \

@@ -65,6 +65,7 @@ lro_top_w32_MACRO_LEFS := $(W32_SLICE_LEF)
 lro_top_w32_GDS_INPUTS := build/lro_slice_w32/final.gds
 lro_top_w32_ROUTE := $(lro_top_ROUTE)
 lro_top_w32_FINAL_SOURCE := route_eco
+lro_top_w32_DESIGN := lro_top
 
 $(eval $(call physical_level,lro_slice_w32,flow/lro_slice/setup.tcl flow/lro_slice/floorplan.tcl,flow/lro_slice/pdn.tcl))
 $(eval $(call physical_level,lro_top_w32,flow/lro_top/setup.tcl flow/lro_top/floorplan.tcl $(W32_SLICE_LEF) $(W32_SLICE_VIEWS),flow/lro_top/pdn.tcl flow/lro_top_w32/bump_map.csv))
