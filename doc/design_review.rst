@@ -457,8 +457,9 @@ not been run is marked as such.
        carries a bypass, and a builder stage lies outside the latency path.
        As built no stage is added, because the derivative's placed timing
        met with +86.7 ps at SS (R17).
-     - ``make latency-w32`` (at most 7 cycles) and the 32-window bench's run
-       of one connection back to back, neither run yet
+     - ``make latency-w32`` (6 cycles against at most 7) and the 32-window
+       bench's ``stream`` run, which also requires no stall for windows,
+       both in CI (``make test-w32``)
    * - D2
      - A macro row of 187.4 um in a 190 um outline fixed at synthesis leaves
        2.6 um. Had the congestion map called for 4 um more in each builder
@@ -488,6 +489,6 @@ not been run is marked as such.
      - medium
      - The derivative's slice is hardened as ``lro_slice_w32``, and each
        level's views carry its own name.
-     - the derivative's views and a check on the merged top GDS that no
-       ``lro_slice`` structure is present, neither run yet (the check is
-       being added to the project's own checks)
+     - ``make w32-gds-names`` on the merged top GDS of R18: eight
+       placements of ``lro_slice_w32`` and no ``lro_slice`` (seen failing on
+       release 1.2's top GDS); the derivative's views were not yet written

@@ -96,12 +96,13 @@ and with each file named after its level. The slice's abstract, timing
 models and GDS structure are named ``lro_slice_w32``, so they never take the
 place of release 1.2's ``lro_slice`` in a library or merge that holds both
 releases. The merged top GDS holds the structure ``lro_slice_w32`` and no
-structure named ``lro_slice``, and a check of the project's own on the merged
-GDS that confirms this is being added.
+structure named ``lro_slice``. ``make w32-gds-names`` checks this, and on the
+merged top GDS of the first full pass (R18) it found ``lro_slice_w32`` placed
+eight times and no ``lro_slice``.
 
-None of these views has been written yet. The first full pass of both levels
-is running, and this document gives no measured figure of the derivative
-until that pass is recorded.
+None of the derivative's views has been written yet (``make w32-views``).
+The first full pass (R18) is a development build with misses on its
+pending list, so this document gives no measured figure of its views.
 
 Hand-off views
 ==============

@@ -207,6 +207,18 @@ at the corner given; a dash is a figure that the run did not reach.
      - -
      - 6,925 / -
      - r17_w32_trial.rst
+   * - R18
+     - f49b204
+     - 32-window derivative's first full pass, development build: both
+       levels to GDS, whole sign-off of both, own checks; misses on the
+       pending list
+     - +18.4 / +63.8
+     - 0 / 0
+     - slice +4.8 at FF; top +8.3 at FF (flow)
+     - none
+     - slice clean; top 0 markers after the routed ECO
+     - 7,493 / 4,653
+     - r18_w32_first_pass.rst
 
 The bench runs of the same commit (``signoff run ... --only lock,design,bench,coverage``)
 passed at both levels, with ``bench_accept_pct`` 100 and line and branch coverage

@@ -156,3 +156,31 @@ neighbours over the whole block (R15). Routing only the touched nets with the
 rest held, as the release 1.2 ECO does on the slice, or repairing hold and
 slew before detailed routing so that the ECO has nothing to do, would save
 most of it. Neither was tried in R18.
+
+Own checks
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan flush
+     - 13 slice chains and 112 top chains pass on the routed netlists
+   * - four-state reset
+     - passes at both levels
+   * - latency at 32 windows
+     - 6 cycles against at most 7
+   * - top floorplan check
+     - passes
+   * - merged top GDS structure names
+     - ``lro_slice_w32`` placed eight times, no ``lro_slice``
+   * - IR at 1.25 times the workload's power, every slice position
+     - worst VDD ``g_slice[5]`` 1.358%, worst VSS ``g_slice[2]`` 1.387%, pass
+   * - top measurements
+     - 24,124 cells, 13.15% SLVT, 1,813 hold buffers (170 on scan hops);
+       ``clk`` insertion 672.5 ps at SS and 430.6 ps at FF, skew 162.8 ps at
+       SS and 111.4 ps at FF
+
+The top's clock skew at SS is large. It is measured over the spine's own
+flops and includes the taps to the slices, and it is read here, not judged.
