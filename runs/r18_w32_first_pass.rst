@@ -177,6 +177,9 @@ Own checks
      - ``lro_slice_w32`` placed eight times, no ``lro_slice``
    * - IR at 1.25 times the workload's power, every slice position
      - worst VDD ``g_slice[5]`` 1.358%, worst VSS ``g_slice[2]`` 1.387%, pass
+   * - flat timing of the top with all eight slice netlists
+     - func: setup +18.4 ps at SS, hold +5.0 ps at FF; shift: hold -0.8 ps
+       at FF from ``rst_n`` to ``u_reset.g_column[3].hop1_n_q``, a miss
    * - top measurements
      - 24,124 cells, 13.15% SLVT, 1,813 hold buffers (170 on scan hops);
        ``clk`` insertion 672.5 ps at SS and 430.6 ps at FF, skew 162.8 ps at
@@ -184,3 +187,47 @@ Own checks
 
 The top's clock skew at SS is large. It is measured over the spine's own
 flops and includes the taps to the slices, and it is read here, not judged.
+
+Sign-off of the top
+===================
+
+The top's whole run had passed 29 checks when this record was written, with
+``drc``, ``levels``, ``goals``, ``faults`` and ``record`` still running or
+to come. Two checks failed:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst output633/A 0.3267 ns (at most 0.32)
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 91.443 ps (at most 60), u_segment_spine.valid1_q[5]/CLK; 14 of 6519 pins over
+
+``levels`` cannot pass while the slice's own run is not a pass, and
+``record`` has no row. The top's DRC result and the derivative's views were
+not read in this run.
+
+Misses by class
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - miss
+     - next work
+   * - clock slew at TT
+     - slice, 1 pin at 62.6 ps; top, 14 pins up to 91.4 ps (limit 60 ps)
+     - the top's routed ECO resized no clock leaf at its 72 ps bound at SS,
+       so the bound and the slice's leaf bound are to be set from these pins
+   * - signal slew
+     - top, ``output633/A`` at 326.7 ps against 320 ps
+     - the final swap stage's 300 ps bound missed one port buffer's net
+   * - hold, flat, shift mode
+     - -0.8 ps at FF on the top's reset hop of column 3
+     - the top's reset hops against the routed slice
+   * - record and levels
+     - no row in ``runs/signoff.csv``; the slice's run is not a pass
+     - follow from the closing pass
+   * - flow time
+     - the top's routed ECO routes every net again (48 min)
+     - route only the touched nets, or leave the ECO nothing to do

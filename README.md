@@ -160,9 +160,15 @@ commit that adds R18):
 
 ### Open in release 2.0
 
-- The top's whole sign-off run, flat timing with all eight slice netlists,
-  IR at every slice position and the derivative's views had not finished
-  when these figures were written; R18 records what ran.
+- The top's whole sign-off run had passed 29 checks and failed `electrical`
+  (one pin at 326.7 ps against 320 ps) and `clocks` (14 clock pins up to
+  91.4 ps against 60 ps at TT) when these figures were written; its DRC and
+  the derivative's views were not read. `levels` and `record` cannot pass
+  yet. The misses are in `signoff/pending`.
+- Flat timing of the top misses hold in shift mode at FF by 0.8 ps, on a
+  reset hop of the top's column 3. Func mode meets it (setup +18.4 ps, hold
+  +5.0 ps). IR at 1.25 times the workload's power passes at every slice
+  position (worst 1.358% VDD at slice 5, 1.387% VSS at slice 2).
 - The slice's one clock pin over the slew limit at TT, and the record rows
   that only the derivative's closing pass writes (`signoff/pending`).
 - The top of R18 was floorplanned and placed on the slice's views after its
