@@ -303,7 +303,7 @@ deps` installs both (as root).
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: the lock, design, bench, coverage and mutant checks at both levels for release 1.1 and for the release 1.2 configurations on the patched copy, the check that `eco/flushes/cases.patch` equals what the patched model generates, synthesis, the slice through placement, the early sign-off runs at both levels and the floorplan check |
+| `make test` | the test command of CI: the lock, design, bench, coverage and mutant checks at both levels for release 1.1, for the release 1.2 configurations on the patched copy and for the derivative's two configurations (`make test-w32`), the synthesized netlists of both releases against their digests, the check that `eco/flushes/cases.patch` equals what the patched model generates, synthesis, the slice through placement, the early sign-off runs at both levels and the floorplan check |
 | `make synth` | synthesizes the slice and the top into `build/<level>/synth.v` |
 | `make place` | floorplan, power grid and placement of both levels; the top's needs the routed slice's views |
 | `make route-<level>`, `make final-<level>`, `make gds-<level>` | detailed routing, fill and the final database, and the merged GDS of one level |
