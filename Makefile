@@ -15,7 +15,7 @@ COMMON_RTL := rtl/common/lro_pkg.sv \
 SLICE_RTL := $(COMMON_RTL) $(wildcard rtl/slice/*.sv)
 TOP_RTL := $(COMMON_RTL) $(wildcard rtl/top/*.sv)
 
-.PHONY: all synth synth-slice synth-top cells test lock bench-slice bench-top bench-slice-eco bench-top-eco early-slice early-top model deps signoff
+.PHONY: all synth synth-slice synth-top cells test lock bench-slice bench-top bench-slice-eco bench-top-eco bench-top-mutants bench-slice-mutants early-slice early-top model deps signoff
 
 all: synth
 
@@ -76,17 +76,28 @@ cells: synth
 	python3 flow/synth/cell_count.py build/lro_slice/synth.v lro_slice
 	python3 flow/synth/cell_count.py build/lro_top/synth.v lro_top
 
-# continuous integration
-test: lock bench-top bench-slice early-slice early-top check-floorplan-lro_slice \
-    eco-cases-check bench-slice-eco bench-top-eco synth-digests test-w32
+# continuous integration: the two longest runs, the tops' mutants of release 1.2 and of the
+# derivative, are listed first so that make -j3 starts them first
+test: lock bench-top-eco bench-top-w32 bench-slice-eco early-slice early-top check-floorplan-lro_slice \
+    eco-cases-check synth-digests bench-top bench-slice test-w32
 
 lock:
 	signoff lock
 
+# Release 1.1's bench and coverage. Its mutants are left out of CI: its RTL and bench are the
+# locked sources, which no landing can change, its netlists are held to their digests
+# (synth-digests), and release 1.2's mutants, on those sources with its patch, run below.
+# bench-top-mutants and bench-slice-mutants run release 1.1's mutants outside CI.
 bench-top:
-	signoff run signoff/lro_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/checks/lro_top_bench
+	signoff run signoff/lro_top.toml -j $(THREADS) --only lock,design,bench,coverage --out build/checks/lro_top_bench
 
 bench-slice:
+	signoff run signoff/lro_slice.toml -j $(THREADS) --only lock,design,bench,coverage --out build/checks/lro_slice_bench
+
+bench-top-mutants:
+	signoff run signoff/lro_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/checks/lro_top_bench
+
+bench-slice-mutants:
 	signoff run signoff/lro_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/checks/lro_slice_bench
 
 # release 1.2's benches on the patched copy
