@@ -191,9 +191,7 @@ flops and includes the taps to the slices, and it is read here, not judged.
 Sign-off of the top
 ===================
 
-The top's whole run had passed 29 checks when this record was written, with
-``drc``, ``levels``, ``goals``, ``faults`` and ``record`` still running or
-to come. Two checks failed:
+The top's whole run ended with 27 checks passed and four failed:
 
 .. code-block:: text
 
@@ -201,10 +199,17 @@ to come. Two checks failed:
            fail slew/func/SS: 1 pins over; worst output633/A 0.3267 ns (at most 0.32)
    FAIL  clocks       14 of 16 items passed
            fail slew/func/TT: 91.443 ps (at most 60), u_segment_spine.valid1_q[5]/CLK; 14 of 6519 pins over
+   PASS  drc          3 of 3 items passed, 2690 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail lro_slice_w32: build/signoff/lro_slice_w32/report.json says FAIL
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL lro_top_w32 (not signed off): 27 passed; failed: clocks, electrical, levels, record; not applicable: frozen, antenna, faults
 
-``levels`` cannot pass while the slice's own run is not a pass, and
-``record`` has no row. The top's DRC result and the derivative's views were
-not read in this run.
+DRC ran its deck on 370 of the die's 1,848 windows, as the command draws
+them, and was the last check to finish, 2,690 s after the run began. ``levels`` cannot pass while the
+slice's own run is not a pass, and ``record`` has no row. The status lines
+of both whole runs are in ``runs/r18/``. The derivative's timing views were
+not written in this run.
 
 Misses by class
 ===============
