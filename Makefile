@@ -19,6 +19,11 @@ TOP_RTL := $(COMMON_RTL) $(wildcard rtl/top/*.sv)
 
 all: synth
 
+# slow-corner Liberty for Yosys and ABC, set before the included files,
+# whose synthesis rules name the stamp as a prerequisite
+LIB_DIR := build/synth/lib
+LIB_STAMP := $(LIB_DIR)/.done
+
 # physical flow: place, floorplan checks, routing and views
 PHYSICAL_THREADS ?= $(THREADS)
 -include flow/flow.mk
@@ -30,9 +35,7 @@ PHYSICAL_THREADS ?= $(THREADS)
 -include eco/eco.mk
 -include w32/w32.mk
 
-# slow-corner Liberty, unpacked for Yosys and ABC
-LIB_DIR := build/synth/lib
-LIB_STAMP := $(LIB_DIR)/.done
+# the Liberty unpacked: gunzip of the kit's files into build/synth/lib
 
 $(LIB_STAMP):
 	mkdir -p $(LIB_DIR)
