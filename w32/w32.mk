@@ -99,7 +99,7 @@ build/lro_top_w32/route_eco.odb: build/lro_top_w32/route_eco_edit.odb eco/flushe
 	  EDIT_LEFS=build/lro_top_w32/route_eco_edit_lefs.txt EDIT_LAYERS=build/lro_top_w32/route_eco_edit_layers.txt \
 	  NETS_LIST=build/lro_top_w32/route_eco_nets.txt ROUND_PREFIX=route_eco_round ROUTE_DRC=route_eco_drc.rpt \
 	  ROUTED_DB=$@.tmp ROUTED_NETS=build/lro_top_w32/route_eco_routed_nets.txt \
-	  REPORT_DIR=build/lro_top_w32/reports OPENROAD=$(OPENROAD) THREADS=$(PHYSICAL_THREADS) \
+	  REPORT_DIR=build/lro_top_w32/reports OPENROAD=$(OPENROAD) THREADS=$(PHYSICAL_THREADS) ROUTE_THREADS=$(PHYSICAL_THREADS) \
 	  python3 eco/flushes/route_loop.py > build/lro_top_w32/logs/route_loop.log 2>&1 \
 	  || (tail -n 30 build/lro_top_w32/logs/route_loop.log; exit 1)
 	mv $@.tmp $@

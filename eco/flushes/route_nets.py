@@ -10,7 +10,6 @@ import os
 import sys
 
 import odb
-import openroad
 from openroad import Design, Tech
 
 edit_path = os.environ["EDIT_DB"]
@@ -20,12 +19,16 @@ nets_path = os.environ["ROUTE_NETS"]
 out_path = os.environ["OUT_DB"]
 report_dir = os.environ["REPORT_DIR"]
 drc_name = os.environ.get("ROUTE_DRC", "eco_flushes_drc.rpt")
-openroad.set_thread_count(int(os.environ.get("THREADS", "4")))
 
 tech = Tech()
 for lef in open(lefs_path).read().split():
     tech.readLef(lef)
 design = Design(tech)
+# The router's threads are the design's: openroad.set_thread_count, which this
+# script called up to release 1.2, left the design's count at one, so the
+# FLUSHES ECO of R16 routed on one thread. It still does unless the caller
+# sets ROUTE_THREADS, since the router's result depends on the count.
+design.evalTclString(f"set_thread_count {int(os.environ.get('ROUTE_THREADS', '1'))}")
 design.readDef(edit_def)
 block = design.getBlock()
 touched = open(nets_path).read().split()
