@@ -82,29 +82,10 @@ build/lro_slice_w32/abstract/lro_slice_w32_%.lib: build/lro_slice_w32/final.odb 
 $(W32_SLICE_LEF): build/lro_slice_w32/place.odb flow/lib/lef.tcl
 	$(call run_stage,lro_slice_w32,lef)
 
-# The top's routed ECO finds and places its edits as the release's does, on
-# parasitics extracted in a session of their own, and then routes only the
-# nets that it touched, with every other wire held (eco/flushes/route_loop.py),
-# where the release's routes the whole top again.
-build/lro_top_w32/route.spef: build/lro_top_w32/route.odb flow/lib/extract.tcl
-	$(call run_stage,lro_top_w32,extract,EXTRACT_SOURCE=route)
-
-build/lro_top_w32/route_eco_edit.odb: build/lro_top_w32/route.odb build/lro_top_w32/route.spef flow/lib/route_eco.tcl \
-    flow/lib/rename.tcl flow/lib/edits.tcl flow/lib/legalize.tcl flow/lro_top/scan_inputs.tcl flow/lro_top_w32/setup.tcl
+# the top's routed ECO and slew swaps, as the release's
+build/lro_top_w32/route_eco.odb: build/lro_top_w32/route.odb flow/lib/route_eco.tcl flow/lib/rename.tcl flow/lib/edits.tcl \
+    flow/lib/legalize.tcl flow/lro_top/scan_inputs.tcl
 	$(call run_stage,lro_top_w32,route_eco,$(lro_top_w32_ROUTE))
-
-build/lro_top_w32/route_eco.odb: build/lro_top_w32/route_eco_edit.odb eco/flushes/route_loop.py eco/flushes/route_nets.py \
-    eco/flushes/check_nets.tcl
-	WORK_DIR=build/lro_top_w32 EDIT_DB=build/lro_top_w32/route_eco_edit.odb EDIT_DEF=build/lro_top_w32/route_eco_edit.def \
-	  EDIT_LEFS=build/lro_top_w32/route_eco_edit_lefs.txt EDIT_LAYERS=build/lro_top_w32/route_eco_edit_layers.txt \
-	  NETS_LIST=build/lro_top_w32/route_eco_nets.txt ROUND_PREFIX=route_eco_round ROUTE_DRC=route_eco_drc.rpt \
-	  ROUTED_DB=$@.tmp ROUTED_NETS=build/lro_top_w32/route_eco_routed_nets.txt \
-	  REPORT_DIR=build/lro_top_w32/reports OPENROAD=$(OPENROAD) THREADS=$(PHYSICAL_THREADS) ROUTE_THREADS=$(PHYSICAL_THREADS) \
-	  python3 eco/flushes/route_loop.py > build/lro_top_w32/logs/route_loop.log 2>&1 \
-	  || (tail -n 30 build/lro_top_w32/logs/route_loop.log; exit 1)
-	mv $@.tmp $@
-
-# slew swaps, as the release's
 
 build/lro_top_w32/reports/swaps.txt: build/lro_top_w32/route_eco.odb flow/lib/swap.tcl
 	$(call run_stage,lro_top_w32,swap,FINAL_SOURCE=route_eco)

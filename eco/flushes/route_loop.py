@@ -8,28 +8,17 @@ work = os.environ["WORK_DIR"]
 openroad = os.environ.get("OPENROAD", "openroad")
 threads = os.environ.get("THREADS", "4")
 rounds = 4
-# the FLUSHES ECO's names unless a caller names its own (the derivative top's routed ECO)
-nets_list = os.environ.get("NETS_LIST", os.path.join(work, "eco_flushes_nets.txt"))
-round_prefix = os.environ.get("ROUND_PREFIX", "eco_route_round")
-routed_db = os.environ.get("ROUTED_DB", os.path.join(work, "eco_routed.odb"))
-routed_nets = os.environ.get("ROUTED_NETS", os.path.join(work, "eco_routed_nets.txt"))
 
 # The router sees the held wiring as special nets and misses corner spacing
 # against them, so the routed nets are checked in the ECO's own database. A
 # held net in a marker with a routed one is routed again with them, until no
 # marker names a routed net.
-names = open(nets_list).read().split()
-if not names:
-    # an ECO that changed nothing keeps its database as it is
-    shutil.copyfile(os.environ["EDIT_DB"], routed_db)
-    open(routed_nets, "w").close()
-    print("route_loop: no net to route", flush=True)
-    sys.exit(0)
+names = open(os.path.join(work, "eco_flushes_nets.txt")).read().split()
 for round_index in range(1, rounds + 1):
-    list_path = os.path.join(work, f"{round_prefix}{round_index}.txt")
+    list_path = os.path.join(work, f"eco_route_round{round_index}.txt")
     with open(list_path, "w") as handle:
         handle.write("\n".join(names) + "\n")
-    routed_path = os.path.join(work, f"{round_prefix}{round_index}.odb")
+    routed_path = os.path.join(work, f"eco_route_round{round_index}.odb")
     log_path = os.path.join(work, "logs", f"route_nets_round{round_index}.log")
     environment = dict(os.environ, ROUTE_NETS=list_path, OUT_DB=routed_path, THREADS=threads)
     with open(log_path, "w") as log:
@@ -38,7 +27,7 @@ for round_index in range(1, rounds + 1):
     if status != 0 or not os.path.exists(routed_path):
         sys.exit(f"route_loop: round {round_index} failed, see {log_path}")
 
-    report_path = os.path.join(work, "reports", f"{round_prefix}{round_index}_drc.rpt")
+    report_path = os.path.join(work, "reports", f"eco_route_round{round_index}_drc.rpt")
     check_log = os.path.join(work, "logs", f"check_nets_round{round_index}.log")
     environment = dict(os.environ, CHECK_DB=routed_path, ROUTE_NETS=list_path, CHECK_REPORT=report_path)
     with open(check_log, "w") as log:
@@ -57,8 +46,8 @@ for round_index in range(1, rounds + 1):
     print(f"route_loop: round {round_index}, {len(names)} nets routed, {markers} markers name one of them, "
           f"{len(partners)} held nets in them", flush=True)
     if markers == 0:
-        shutil.copyfile(routed_path, routed_db)
-        shutil.copyfile(list_path, routed_nets)
+        shutil.copyfile(routed_path, os.path.join(work, "eco_routed.odb"))
+        shutil.copyfile(list_path, os.path.join(work, "eco_routed_nets.txt"))
         break
     if not partners:
         sys.exit(f"route_loop: round {round_index} leaves {markers} markers on the routed nets alone")

@@ -18,7 +18,6 @@ lefs_path = os.environ["EDIT_LEFS"]
 nets_path = os.environ["ROUTE_NETS"]
 out_path = os.environ["OUT_DB"]
 report_dir = os.environ["REPORT_DIR"]
-drc_name = os.environ.get("ROUTE_DRC", "eco_flushes_drc.rpt")
 
 tech = Tech()
 for lef in open(lefs_path).read().split():
@@ -73,7 +72,7 @@ print(f"route_nets: {held} nets held as fixed wiring, {len(touched)} to route", 
 signal_layers, clock_layers = open(os.environ["EDIT_LAYERS"]).read().split()
 design.evalTclString(f"set_routing_layers -signal {signal_layers} -clock {clock_layers}")
 design.evalTclString("global_route -verbose")
-design.evalTclString(f"detailed_route -output_drc {report_dir}/{drc_name} -droute_end_iter 64 -verbose 1")
+design.evalTclString(f"detailed_route -output_drc {report_dir}/eco_flushes_drc.rpt -droute_end_iter 64 -verbose 1")
 
 # wires of the routed nets into the ECO's database
 target_db = odb.dbDatabase.create()

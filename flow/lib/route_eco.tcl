@@ -9,19 +9,11 @@ source $flow_dir/lib/edits.tcl
 source $flow_dir/lib/rename.tcl
 source $flow_dir/$level/scan_inputs.tcl
 
-# Extracted as sign-off extracts. Extraction drops the router's patches from
-# this session's wires, so a level that keeps its other wires through the ECO
-# (route_eco_held_wires) reads parasitics that a session of its own extracted
-# (stage extract); the release's top extracts here and routes every net again.
-set held_wires [expr {[info exists route_eco_held_wires] && $route_eco_held_wires}]
-if {$held_wires} {
-  set eco_spef $level_dir/route.spef
-} else {
-  set eco_spef $level_dir/route_eco_input.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $eco_spef
-}
+# extracted as sign-off extracts
+set eco_spef $level_dir/route_eco_input.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_spef
 foreach corner $corners {
   read_spef -corner $corner $eco_spef
 }
@@ -146,39 +138,15 @@ utl::info FLW 80 "route ECO: $hold_buffers hold buffers at $hold_edits endpoints
 
 # place and route the changes
 set changed [legalize_changed $before]
-set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    lappend touched [$net getName]
-    if {[$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
 }
 global_route -end_incremental
-
-# Held wires: every other net keeps its wires, and the touched nets are
-# routed in a scratch session where the rest stand as fixed shapes
-# (eco/flushes/route_loop.py). That session starts from the DEF, since from
-# the database the router crashed as it wrote back its pin access points.
-if {$held_wires} {
-  set out [open $level_dir/route_eco_nets.txt w]
-  puts -nonewline $out [join [lsort -unique $touched] \n]
-  close $out
-  save_stage route_eco_edit
-  write_def $level_dir/route_eco_edit.def
-  set out [open $level_dir/route_eco_edit_lefs.txt w]
-  puts $out [join [concat [list $tech_lef] $cell_lefs [lmap macro $macro_masters {macro_lef $macro}]] \n]
-  close $out
-  set out [open $level_dir/route_eco_edit_layers.txt w]
-  puts $out "$signal_layers $clock_layers"
-  close $out
-  return
-}
 
 # With the other nets' wires kept, the router's first round on the top had
 # 446,556 markers halfway, against 3,474 when it routed the whole top from its

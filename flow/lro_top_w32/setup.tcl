@@ -5,6 +5,3 @@ set slice_master lro_slice_w32
 set hardened_blocks [list $slice_master]
 set macro_masters [list $slice_master]
 set bump_map $flow_dir/lro_top_w32/bump_map.csv
-
-# The routed ECO keeps every wire that it does not touch (flow/lib/route_eco.tcl).
-set route_eco_held_wires 1

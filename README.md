@@ -156,7 +156,7 @@ commit that adds R18):
 | slice whole sign-off (R18) | 26 checks pass; `clocks` fails on one clock pin at 62.6 ps against 60 ps at TT, and `record` has no row yet; both in `signoff/pending` |
 | top through GDS (R18) | setup +63.8 ps, hold +8.3 ps in the flow's final timing; the routed ECO added 81 hold and 86 slew buffers and routed the whole top again |
 | merged top GDS | holds `lro_slice_w32` eight times and no `lro_slice` (`make w32-gds-names`) |
-| CI | the dry run of `.ci/run` on a clean clone of 92cd7c5 passed in 2,328 s, on a machine that was also routing the top; it runs the mutants of `lro_slice`, `lro_top`, `lro_slice_eco`, `lro_top_eco`, `lro_slice_w32` and `lro_top_w32` |
+| CI | the landing of 2782062 passed CI in 1,488 s; the dry run of `.ci/run` on a clean clone of ce5a6bf passed in 1,119 s, with a four-thread routing job beside it for part of the time. CI runs the mutants of `lro_slice_eco`, `lro_top_eco`, `lro_slice_w32` and `lro_top_w32`; release 1.1's `lro_slice` and `lro_top` run bench and coverage only (`make bench-slice-mutants` and `make bench-top-mutants` run their mutants) |
 
 ### Open in release 2.0
 
@@ -173,8 +173,6 @@ commit that adds R18):
   that only the derivative's closing pass writes (`signoff/pending`).
 - The top of R18 was floorplanned and placed on the slice's views after its
   tree, not on the routed slice's; from the tree on it used the routed views.
-- CI took 2,328 s under load against the aim of about 20 minutes; the top's
-  mutant check at 32 windows alone takes about 15 minutes.
 - The routed ECO at the top routes every net again (about 45 minutes in
   R18), which makes it the largest part of the top's build after its first
   route. Projected from R18's stage times, a closing pass of the derivative
@@ -303,11 +301,12 @@ deps` installs both (as root).
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: the lock, design, bench, coverage and mutant checks at both levels for release 1.1, for the release 1.2 configurations on the patched copy and for the derivative's two configurations (`make test-w32`), the synthesized netlists of both releases against their digests, the check that `eco/flushes/cases.patch` equals what the patched model generates, synthesis, the slice through placement, the early sign-off runs at both levels and the floorplan check |
+| `make test` | the test command of CI: the lock, design, bench and coverage checks at both levels for release 1.1, the same with the mutant check for the release 1.2 configurations on the patched copy and for the derivative's two configurations (`make test-w32`), the synthesized netlists of both releases against their digests, the check that `eco/flushes/cases.patch` equals what the patched model generates, synthesis, the slice through placement, the early sign-off runs at both levels and the floorplan check |
 | `make synth` | synthesizes the slice and the top into `build/<level>/synth.v` |
 | `make place` | floorplan, power grid and placement of both levels; the top's needs the routed slice's views |
 | `make route-<level>`, `make final-<level>`, `make gds-<level>` | detailed routing, fill and the final database, and the merged GDS of one level |
 | `make deps` | installs the Debian packages that the closing pass needs beyond CI's (`rumur`, `iverilog`) |
+| `make bench-slice-mutants`, `make bench-top-mutants` | release 1.1's bench, coverage and mutant checks, which CI runs without the mutants |
 | `make model` | the Murphi models of the window protocol and the slice pipeline (outside CI, about six minutes) |
 | `make signoff` | release 1.2, outside CI: release 1.1 to GDS, its digests checked against R14's, the FLUSHES ECO on the routed slice, the whole sign-off of both ECO configurations, the own checks on the ECO databases and the ECO's views; with `SIGNOFF_FLAGS=--record` on an empty build folder it is the closing pass (R16, 3 h 52 min); run `make deps` first |
 | `make signoff-1.1` | release 1.1 alone, as R14 built it: every level to GDS, the whole sign-off of both levels, the own checks and the views; `make -j2 signoff-1.1 model THREADS=8 SIGNOFF_FLAGS=--record` on an empty build folder is release 1.1's closing pass (3.9 hours in R14) |
