@@ -219,6 +219,18 @@ at the corner given; a dash is a figure that the run did not reach.
      - slice clean; top 0 markers after the routed ECO
      - 7,493 / 4,653
      - r18_w32_first_pass.rst
+   * - R19
+     - c8b4eb0
+     - derivative top's routed ECO routing only the touched nets with the
+       rest held, on R18's routed top: no time saved, flow kept as R18's;
+       the ring ports' hold read with both corners loaded against FF alone
+     - top +61.6 before the ECO
+     - -
+     - top -7.5 at FF alone, -32.2 with both corners loaded
+     - -
+     - round 1 left 76 markers on held nets; stopped in round 2
+     - -
+     - r19_w32_route_eco_trial.rst
 
 The bench runs of the same commit (``signoff run ... --only lock,design,bench,coverage``)
 passed at both levels, with ``bench_accept_pct`` 100 and line and branch coverage
