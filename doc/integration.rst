@@ -90,9 +90,9 @@ derivative"). Its planned die is 767.232 x 231.120 um, with eight copies of
 the 187.488 x 98.280 um slice ``lro_slice_w32`` and a bump map of its own,
 ``flow/lro_top_w32/bump_map.csv``.
 
-The derivative's views will have the files of the table under "Hand-off
-views", written into folders named ``lro_slice_w32/`` and ``lro_top_w32/``
-and with each file named after its level. The slice's abstract, timing
+The derivative's views have the files of the table under "Hand-off views",
+written by ``make w32-views`` into ``build/w32/views/lro_slice_w32/`` and
+``build/w32/views/lro_top_w32/``, with each file named after its level. The slice's abstract, timing
 models and GDS structure are named ``lro_slice_w32``, so they never take the
 place of release 1.2's ``lro_slice`` in a library or merge that holds both
 releases. The merged top GDS holds the structure ``lro_slice_w32`` and no
@@ -100,9 +100,11 @@ structure named ``lro_slice``. ``make w32-gds-names`` checks this, and on the
 merged top GDS of the first full pass (R18) it found ``lro_slice_w32`` placed
 eight times and no ``lro_slice``.
 
-None of the derivative's views has been written yet (``make w32-views``).
-The first full pass (R18) is a development build with misses on its
-pending list, so this document gives no measured figure of its views.
+``make w32-views`` wrote the 25 views of the derivative from the databases
+of its first full pass (R18), at commit 6bb6c60; their manifest, with each
+file's digest, is in ``runs/r18/views_manifest.txt``. That pass is a
+development build with misses on its pending list, so these views are for
+trial integration only, and this document gives no measured figure of them.
 
 Hand-off views
 ==============

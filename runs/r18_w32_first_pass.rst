@@ -206,10 +206,14 @@ The top's whole run ended with 27 checks passed and four failed:
    SIGNOFF FAIL lro_top_w32 (not signed off): 27 passed; failed: clocks, electrical, levels, record; not applicable: frozen, antenna, faults
 
 DRC ran its deck on 370 of the die's 1,848 windows, as the command draws
-them, and was the last check to finish, 2,690 s after the run began. ``levels`` cannot pass while the
-slice's own run is not a pass, and ``record`` has no row. The status lines
-of both whole runs are in ``runs/r18/``. The derivative's timing views were
-not written in this run.
+them, and was the last check to finish, 2,690 s after the run began.
+``levels`` cannot pass while the slice's own run is not a pass, and
+``record`` has no row. The status lines of both whole runs are in
+``runs/r18/``. The derivative's hand-off views were not written in this run,
+only the slice's timing views and abstract that the top needs. ``make
+w32-views`` wrote all 25 afterwards from this pass's databases, at commit
+6bb6c60 (8 min at four threads); their manifest is
+``runs/r18/views_manifest.txt``.
 
 Misses by class
 ===============
