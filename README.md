@@ -141,9 +141,9 @@ configurations and the latency check (`make test-w32`), and compares the
 synthesized netlists of release 1.1 and of release 1.2's patched slice with
 their recorded digests (`make synth-digests`).
 
-Status at the end of the first full pass (R17 and R18, `runs/r17_w32_trial.rst`
-and `runs/r18_w32_first_pass.rst`; layout of commit f49b204, documents at the
-commit that adds R18):
+Status after the first full pass (R17 to R19, `runs/r17_w32_trial.rst`,
+`runs/r18_w32_first_pass.rst` and `runs/r19_w32_route_eco_trial.rst`; layout
+of commit f49b204, documents at the commit that adds R19's figures here):
 
 | item | status |
 |---|---|
@@ -155,16 +155,17 @@ commit that adds R18):
 | slice through views (R18) | 42,826 cells, 60.66% utilization, setup +18.4 ps at SS, hold +4.8 ps at FF, no DRC marker |
 | slice whole sign-off (R18) | 26 checks pass; `clocks` fails on one clock pin at 62.6 ps against 60 ps at TT, and `record` has no row yet; both in `signoff/pending` |
 | top through GDS (R18) | setup +63.8 ps, hold +8.3 ps in the flow's final timing; the routed ECO added 81 hold and 86 slew buffers and routed the whole top again |
+| top whole sign-off (R18) | 27 checks pass, DRC among them; `electrical` (one pin at 326.7 ps against 320 ps), `clocks` (14 clock pins up to 91.4 ps against 60 ps at TT), `levels` (the slice's run is no pass) and `record` fail; all in `signoff/pending` |
 | merged top GDS | holds `lro_slice_w32` eight times and no `lro_slice` (`make w32-gds-names`) |
+| hand-off views | all 25 written by `make w32-views` from R18's databases (`runs/r18/views_manifest.txt`) |
+| routed ECO at the top (R19) | routing only the touched nets with the rest held saved no time (a first round of 24.5 min left markers for a second), so the ECO still routes the whole top again (48 min in R18) |
 | CI | the landing of 2782062 passed CI in 1,488 s; the dry run of `.ci/run` on a clean clone of ce5a6bf passed in 1,119 s, with a four-thread routing job beside it for part of the time. CI runs the mutants of `lro_slice_eco`, `lro_top_eco`, `lro_slice_w32` and `lro_top_w32`; release 1.1's `lro_slice` and `lro_top` run bench and coverage only (`make bench-slice-mutants` and `make bench-top-mutants` run their mutants) |
 
 ### Open in release 2.0
 
-- The top's whole sign-off run had passed 29 checks and failed `electrical`
-  (one pin at 326.7 ps against 320 ps) and `clocks` (14 clock pins up to
-  91.4 ps against 60 ps at TT) when these figures were written; its DRC and
-  the derivative's views were not read. `levels` and `record` cannot pass
-  yet. The misses are in `signoff/pending`.
+- The top's sign-off misses: one signal pin's slew at SS (326.7 ps against
+  320 ps) and 14 clock pins' slew at TT (up to 91.4 ps against 60 ps);
+  `levels` and `record` cannot pass yet. All are in `signoff/pending`.
 - Flat timing of the top misses hold in shift mode at FF by 0.8 ps, on a
   reset hop of the top's column 3. Func mode meets it (setup +18.4 ps, hold
   +5.0 ps). IR at 1.25 times the workload's power passes at every slice
@@ -173,11 +174,19 @@ commit that adds R18):
   that only the derivative's closing pass writes (`signoff/pending`).
 - The top of R18 was floorplanned and placed on the slice's views after its
   tree, not on the routed slice's; from the tree on it used the routed views.
-- The routed ECO at the top routes every net again (about 45 minutes in
-  R18), which makes it the largest part of the top's build after its first
-  route. Projected from R18's stage times, a closing pass of the derivative
-  from a clean checkout takes about 4 h 50 min, inside a session but not
-  with much room; that routed ECO is the first cut to make.
+- The routed ECO at the top routes every net again (48 min in R18). R19
+  tried routing only the nets that it touches, with every other wire held:
+  a first round took 24.5 min and left markers for a second, since each
+  router iteration spans the whole die, so it saved nothing. A
+  closing pass of the derivative from a clean checkout is still projected at
+  about 4 h 50 min from R18's stage times, about 70 minutes inside a session's
+  six hours. The cuts not yet tried are to leave the ECO nothing to do (slew
+  repaired before routing to the ECO's bound) and more router threads.
+- The routed ECO reads hold with both corners loaded, and so reads the
+  `ring_in` port paths 20 to 30 ps worse than the fast corner alone does
+  (worst -32.2 against -7.5 ps, R19), and adds more hold buffers there than
+  the one-corner reading needs. Sign-off, one corner at a time, reads the top's hold at FF as
+  +4.4 ps. Judging the ECO's hold with the fast corner alone is next work.
 
 ## Release 1.1
 
