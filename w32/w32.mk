@@ -63,7 +63,10 @@ W32_SLICE_LEF := build/lro_slice_w32/abstract/lro_slice_w32.lef
 W32_SLICE_VIEWS := $(foreach corner,$(CORNERS) typical,build/lro_slice_w32/abstract/lro_slice_w32_$(corner).lib)
 lro_top_w32_MACRO_LEFS := $(W32_SLICE_LEF)
 lro_top_w32_GDS_INPUTS := build/lro_slice_w32/final.gds
-lro_top_w32_ROUTE := $(lro_top_ROUTE)
+# The top's first detailed route stops after the router's first iterations:
+# it only gives the routed ECO its parasitics, and the ECO routes every net
+# again from the guides (R18: 48 min for each of the two routes).
+lro_top_w32_ROUTE := ROUTE_END_ITER=1
 lro_top_w32_FINAL_SOURCE := route_eco
 lro_top_w32_DESIGN := lro_top
 
@@ -85,7 +88,7 @@ $(W32_SLICE_LEF): build/lro_slice_w32/place.odb flow/lib/lef.tcl
 # the top's routed ECO and slew swaps, as the release's
 build/lro_top_w32/route_eco.odb: build/lro_top_w32/route.odb flow/lib/route_eco.tcl flow/lib/rename.tcl flow/lib/edits.tcl \
     flow/lib/legalize.tcl flow/lro_top/scan_inputs.tcl
-	$(call run_stage,lro_top_w32,route_eco,$(lro_top_w32_ROUTE))
+	$(call run_stage,lro_top_w32,route_eco,$(lro_top_ROUTE) ROUTE_ECO_REROUTE=1)
 
 build/lro_top_w32/reports/swaps.txt: build/lro_top_w32/route_eco.odb flow/lib/swap.tcl
 	$(call run_stage,lro_top_w32,swap,FINAL_SOURCE=route_eco)

@@ -151,7 +151,9 @@ global_route -end_incremental
 # With the other nets' wires kept, the router's first round on the top had
 # 446,556 markers halfway, against 3,474 when it routed the whole top from its
 # guides. Every wire goes, and the top is routed again from the updated guides.
-if {[llength $changed]} {
+# A level whose first route only measures the parasitics for these edits
+# (ROUTE_ECO_REROUTE) is routed again even when no edit was made.
+if {[llength $changed] || [env_or ROUTE_ECO_REROUTE 0]} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
