@@ -9,6 +9,10 @@ set corner $::env(HOLD_CORNER)
 load_design $level_dir/route.odb [list $corner]
 free_test_ports
 set_propagated_clock [all_clocks]
+# the ECO's session renames instances that bear a net's name before it
+# extracts, so its SPEF names them so (flow/lib/rename.tcl)
+set block [ord::get_db_block]
+source $flow_dir/lib/rename.tcl
 source $flow_dir/$level/scan_inputs.tcl
 read_spef -corner $corner $::env(HOLD_SPEF)
 set out [open $::env(HOLD_TARGETS) w]
