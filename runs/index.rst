@@ -231,6 +231,30 @@ at the corner given; a dash is a figure that the run did not reach.
      - round 1 left 76 markers on held nets; stopped in round 2
      - -
      - r19_w32_route_eco_trial.rst
+   * - R20
+     - a3f9517
+     - release 1.2 rebuilt from a clean clone; cut short at the top's routed
+       ECO when the machine was replaced; slice digests equal to R14's,
+       SIGNOFF PASS lro_slice_eco
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r20_release_1_2_rebuild.rst
+   * - R21
+     - 0cb405d
+     - derivative top again on R18's routed slice, hold of the routed ECO
+       judged at FF alone; cut short at the GDS merge when the machine was
+       replaced
+     - - / +55.8 before the ECO
+     - -
+     - top -28.5 before the ECO (both corners); 25 endpoints at FF alone
+     - -
+     - 0 markers after the ECO's route
+     - -
+     - r21_w32_top_one_corner_hold.rst
 
 The bench runs of the same commit (``signoff run ... --only lock,design,bench,coverage``)
 passed at both levels, with ``bench_accept_pct`` 100 and line and branch coverage
