@@ -1,3 +1,22 @@
+# The derivative's whole pass: both levels to GDS, their sign-off runs, own
+# checks and views. With make -j2 the slice's sign-off runs while the top is
+# built. Sign-off reads the bench and model from the copy, which the physical
+# stages alone do not write.
+signoff-w32:
+	$(MAKE) w32-runs
+	$(MAKE) w32-own-checks
+	$(MAKE) w32-views
+
+w32-runs: signoff-lro_slice_w32 signoff-lro_top_w32
+
+signoff-lro_slice_w32: build/lro_slice_w32/final.gds $(W32_SLICE_VIEWS) w32-src | signoff-lock
+	signoff run signoff/lro_slice_w32.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-lro_top_w32: build/lro_top_w32/final.gds w32-src | signoff-lock signoff-lro_slice_w32
+	signoff run signoff/lro_top_w32.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+.PHONY: signoff-w32 w32-runs signoff-lro_slice_w32 signoff-lro_top_w32
+
 # databases and sign-off runs
 W32_SLICE_NETLIST ?= build/lro_slice_w32/final.v
 W32_TOP_NETLIST ?= build/lro_top_w32/final.v
