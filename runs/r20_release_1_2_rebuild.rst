@@ -44,9 +44,7 @@ files that release 1.2's build reads changed in three places.
 ``eco/flushes/route_loop.py`` and ``route_nets.py`` lost the names that R19's
 trial had added, and their defaults are the names they had before.
 ``flow/lib/route_eco.tcl`` lost R19's held-wire branch, and against R16's
-commit 8ba9297 it differs only by a branch that runs where a level sets
-``route_eco_hold_corner`` (the derivative's top alone) and by a second
-condition for routing the top again, ``ROUTE_ECO_REROUTE``, which only the
-derivative's rule sets. This is a reading of the difference, not a rebuild. CI compares the synthesized
+commit 8ba9297 it differs only by a second condition for routing the top
+again, ``ROUTE_ECO_REROUTE``, which only the derivative's rule sets. This is a reading of the difference, not a rebuild. CI compares the synthesized
 netlists of release 1.1 and of release 1.2's patched slice with their digests
 on every landing. A full rebuild of release 1.2 from the current head is open.

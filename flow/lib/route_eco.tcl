@@ -52,29 +52,6 @@ foreach end $ends {
   }
   dict set targets $name [list $pin [get_property $end slack]]
 }
-
-# A level that sets route_eco_hold_corner takes its hold endpoints and their
-# slack from a session with that corner alone (flow/lib/hold_targets.tcl).
-# Each must be among this session's endpoints, which read hold no better, and
-# one that is not stops the stage.
-if {[info exists route_eco_hold_corner]} {
-  set hold_file $level_dir/reports/route_eco_hold_$route_eco_hold_corner.txt
-  file delete $hold_file
-  exec env STAGE=hold_targets HOLD_CORNER=$route_eco_hold_corner HOLD_SPEF=$eco_spef HOLD_TARGETS=$hold_file \
-    openroad -no_splash -no_init -exit $flow_dir/lib/run.tcl > $level_dir/logs/hold_targets.log 2>@1
-  set alone {}
-  set in [open $hold_file]
-  while {[gets $in line] >= 0} {
-    lassign $line name slack
-    if {![dict exists $targets $name]} {
-      utl::error FLW 83 "$name misses hold at $route_eco_hold_corner alone but not with every corner loaded"
-    }
-    dict set alone $name [list [lindex [dict get $targets $name] 0] $slack]
-  }
-  close $in
-  puts $report "hold endpoints judged at $route_eco_hold_corner alone: [dict size $alone], against [dict size $targets] with every corner loaded"
-  set targets $alone
-}
 # every figure is read before the first edit, since each edit makes the next
 # query time the design again
 set plans {}

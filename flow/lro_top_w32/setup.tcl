@@ -5,6 +5,3 @@ set slice_master lro_slice_w32
 set hardened_blocks [list $slice_master]
 set macro_masters [list $slice_master]
 set bump_map $flow_dir/lro_top_w32/bump_map.csv
-
-# The routed ECO judges hold with the fast corner alone (flow/lib/hold_targets.tcl, R19).
-set route_eco_hold_corner fast
