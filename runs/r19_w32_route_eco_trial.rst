@@ -121,6 +121,17 @@ not the full reroute after them. With the slow corner alone, 91 input pins
 read over the ECO's 250 ps slew bound, so the ECO is not left empty by the
 hold change either.
 
+Correction after R22
+--------------------
+
+The reading above was wrong. The ECO's session reports the worst hold over
+both corners, and for the ``ring_clk`` paths that worst is the slow corner's,
+which sign-off judges as well (hold is checked at SS, TT and FF). The fast
+corner alone was never the right comparison. R21 and R22 judged the ECO's hold
+at FF alone, and R22's sign-off then failed hold at SS by 23.7 ps and at TT by
+1.6 ps on ``slice_ring_in[118]``, the value that the two-corner session had
+read. The ECO's hold is judged with both corners loaded again, as in R18.
+
 Closing pass
 ============
 

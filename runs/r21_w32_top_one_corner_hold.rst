@@ -64,3 +64,8 @@ net again, since it places about 90 cells.
 
 Not reached: the flow's final timing, the sign-off runs, the own checks and
 the views. R22 repeated the whole pass from a clean checkout.
+
+R22 showed that the premise was wrong: the hold that the two-corner session
+read on the ring ports is the slow corner's, which sign-off judges too, and
+R22's top, built with this ECO, failed sign-off's hold at SS and TT. The
+change was reverted (commit 166b357).

@@ -16,8 +16,19 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 
+# An output port's slew is read at its driver's pin, which no cell input sees.
+set pins [get_pins -quiet -filter "direction == input" */*]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  lappend pins {*}[get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+}
+
 set swaps {}
-foreach pin [get_pins -quiet -filter "direction == input" */*] {
+foreach pin $pins {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   if {$slew <= $final_swap_slew_ps} {
     continue
