@@ -489,6 +489,7 @@ not been run is marked as such.
      - medium
      - The derivative's slice is hardened as ``lro_slice_w32``, and each
        level's views carry its own name.
-     - ``make w32-gds-names`` on the merged top GDS of R18: eight
+     - ``make w32-gds-names`` on the merged top GDS of R18 and R23: eight
        placements of ``lro_slice_w32`` and no ``lro_slice`` (seen failing on
-       release 1.2's top GDS); the derivative's views were not yet written
+       release 1.2's top GDS); ``make w32-views`` writes every view under
+       the level's name (R23, ``runs/r23/views_manifest.txt``)

@@ -97,13 +97,13 @@ models and GDS structure are named ``lro_slice_w32``, so they never take the
 place of release 1.2's ``lro_slice`` in a library or merge that holds both
 releases. The merged top GDS holds the structure ``lro_slice_w32`` and no
 structure named ``lro_slice``. ``make w32-gds-names`` checks this, and on the
-merged top GDS of the first full pass (R18) it found ``lro_slice_w32`` placed
+merged top GDS of R18 and again of R23 it found ``lro_slice_w32`` placed
 eight times and no ``lro_slice``.
 
 ``make w32-views`` wrote the 25 views of the derivative from the databases
-of its first full pass (R18), at commit 6bb6c60; their manifest, with each
-file's digest, is in ``runs/r18/views_manifest.txt``. That pass is a
-development build with misses on its pending list, so these views are for
+of R22 (slice) and R23 (top), at commit 0ef7dad; their manifest, with each
+file's digest, is in ``runs/r23/views_manifest.txt``. Those runs are
+development builds with misses on their pending list, so these views are for
 trial integration only, and this document gives no measured figure of them.
 
 Hand-off views
