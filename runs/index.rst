@@ -255,6 +255,31 @@ at the corner given; a dash is a figure that the run did not reach.
      - 0 markers after the ECO's route
      - -
      - r21_w32_top_one_corner_hold.rst
+   * - R22
+     - 0cb405d
+     - derivative from a clean checkout on a new machine: both levels to GDS
+       in 2 h 34 min, slice whole sign-off (26 passed, clocks and record
+       open); the top's sign-off failed hold at SS, since the ECO had judged
+       hold at FF alone, and was stopped
+     - +18.4 / +70.0
+     - 0 / 0
+     - slice +4.8 at FF; top -23.7 at SS (sign-off)
+     - none
+     - slice clean; top 0 markers after the routed ECO
+     - 7,493 / -
+     - r22_w32_clean_pass.rst
+   * - R23
+     - 5597595
+     - derivative top's routed ECO again from R22's first route, hold judged
+       with both corners, output ports' drivers swapped; top whole sign-off
+       28 passed with clocks, levels and record open; own checks; views
+     - +18.4 / +70.3
+     - 0 / 0
+     - top +8.0 (sign-off, worst corner)
+     - none
+     - 0 markers after the routed ECO; sign-off DRC passes
+     - 7,493 / 4,689
+     - r22_w32_clean_pass.rst
 
 The bench runs of the same commit (``signoff run ... --only lock,design,bench,coverage``)
 passed at both levels, with ``bench_accept_pct`` 100 and line and branch coverage

@@ -128,7 +128,8 @@ open windows a slice instead of 12. It is built on two levels of its own,
 name with release 1.2's `lro_slice`) and `lro_top_w32` (module `lro_top`),
 with the sign-off configurations `signoff/lro_slice_w32.toml` and
 `signoff/lro_top_w32.toml` and their locked limits. Release 1.2 above stays
-the signed-off release, and `make signoff` still builds it.
+the signed-off release, and `make signoff` is its build (its last rebuild,
+R20, is under the open items below).
 
 The derivative's sources are a copy that make writes to `build/w32/src`: the
 frozen RTL, release 1.2's patch (`eco/flushes/rtl.patch`) and
@@ -141,9 +142,15 @@ configurations and the latency check (`make test-w32`), and compares the
 synthesized netlists of release 1.1 and of release 1.2's patched slice with
 their recorded digests (`make synth-digests`).
 
-Status after the first full pass (R17 to R19, `runs/r17_w32_trial.rst`,
-`runs/r18_w32_first_pass.rst` and `runs/r19_w32_route_eco_trial.rst`; layout
-of commit f49b204, documents at the commit that adds R19's figures here):
+Status after the pass from a clean checkout (R22 and R23,
+`runs/r22_w32_clean_pass.rst`; the trial and first pass are R17 to R21; layout
+of commit 5597595, documents at the commit that adds R23's figures here):
+
+![Routed derivative top of run R23: eight lro_slice_w32 in two rows along the spine, signal wires only](runs/images/r23_lro_top_w32_routed.png)
+
+The picture is the derivative's routed top of R23 with its signal wires only.
+The routed slice, byte-equal in R18 and R22, is in
+`runs/images/r18_lro_slice_w32_routed.png`.
 
 | item | status |
 |---|---|
@@ -152,41 +159,44 @@ of commit f49b204, documents at the commit that adds R19's figures here):
 | trial global route (R17) | no overflow; the builder channels the least loaded, so the channels stay 30 and 12 um |
 | RTL freeze and outlines | declared (section "RTL freeze") |
 | function checks (`make test-w32`) | both configurations pass bench (12 runs), coverage and mutants (slice 28 of 30 and 19 of 20, top 26 of 30 and 18 of 20); latency 6 cycles |
-| slice through views (R18) | 42,826 cells, 60.66% utilization, setup +18.4 ps at SS, hold +4.8 ps at FF, no DRC marker |
-| slice whole sign-off (R18) | 26 checks pass; `clocks` fails on one clock pin at 62.6 ps against 60 ps at TT, and `record` has no row yet; both in `signoff/pending` |
-| top through GDS (R18) | setup +63.8 ps, hold +8.3 ps in the flow's final timing; the routed ECO added 81 hold and 86 slew buffers and routed the whole top again |
-| top whole sign-off (R18) | 27 checks pass, DRC among them; `electrical` (one pin at 326.7 ps against 320 ps), `clocks` (14 clock pins up to 91.4 ps against 60 ps at TT), `levels` (the slice's run is no pass) and `record` fail; all in `signoff/pending` |
-| merged top GDS | holds `lro_slice_w32` eight times and no `lro_slice` (`make w32-gds-names`) |
-| hand-off views | all 25 written by `make w32-views` from R18's databases (`runs/r18/views_manifest.txt`) |
-| routed ECO at the top (R19) | routing only the touched nets with the rest held saved no time (a first round of 24.5 min left markers for a second), so the ECO still routes the whole top again (48 min in R18) |
-| CI | the landing of 2782062 passed CI in 1,488 s; the dry run of `.ci/run` on a clean clone of ce5a6bf passed in 1,119 s, with a four-thread routing job beside it for part of the time. CI runs the mutants of `lro_slice_eco`, `lro_top_eco`, `lro_slice_w32` and `lro_top_w32`; release 1.1's `lro_slice` and `lro_top` run bench and coverage only (`make bench-slice-mutants` and `make bench-top-mutants` run their mutants) |
+| slice through views (R22, equal to R18) | 42,826 cells, 60.66% utilization, setup +18.4 ps at SS, hold +4.8 ps at FF in sign-off, no DRC marker |
+| slice whole sign-off (R22) | 26 checks pass; `clocks` is open on one clock pin at 62.6 ps against 60 ps at TT, and `record` has no row yet; both in `signoff/pending` |
+| top through GDS (R23) | setup +70.3 ps, hold +8.0 ps in the flow's final timing; the routed ECO added 78 hold and 64 slew buffers, resized one clock leaf, and routed the whole top again with no marker; two port buffers took their SLVT twins |
+| top whole sign-off (R23) | 28 checks pass, DRC, LVS, IR, power, slack and electrical among them; `clocks` (23 clock pins up to 97.8 ps against 60 ps at TT), `levels` (the slice's run is no pass) and `record` are open on their rows in `signoff/pending`. R22's top, whose ECO judged hold at FF alone, failed hold at SS by 23.7 ps, and the ECO judges both corners again |
+| own checks (R23) | all pass: scan flush through 13 slice and 112 top chains, four-state reset at both levels, latency 6 cycles, the top's floorplan check, IR at 1.25 times the workload's power at every slice position (worst 1.358% VDD at slice 5, 1.387% VSS at slice 2), and flat timing of the top with all eight slice netlists in both modes (setup +18.4 ps at SS, hold +5.0 ps at FF), which closes R18's shift-mode miss of 0.8 ps |
+| merged top GDS | holds `lro_slice_w32` eight times and no `lro_slice` (`make w32-gds-names`, R18 and R23) |
+| hand-off views | all 25 written by `make w32-views` from R22's slice and R23's top (`runs/r23/views_manifest.txt`) |
+| pass from a clean checkout (R22 and R23) | the slice to its views in 84 min and the top to its GDS in 65 min at twelve to fourteen threads, the top's sign-off in 33 min and the own checks in 24 min, with the slice's sign-off and the views beside them: about 3 h 26 min, over two hours inside a session's six. R18 had projected 4 h 50 min |
+| release 1.2 rebuilt (R20) | cut short when the machine was replaced: release 1.1's slice databases equal to R14's digests and SIGNOFF PASS `lro_slice_eco`; the top's part was not reached (`runs/r20_release_1_2_rebuild.rst`) |
+| CI | the landing of 0cb405d passed CI in 1,154 s; the dry run of `.ci/run` on a clean clone of ce5a6bf passed in 1,119 s. CI runs the mutants of `lro_slice_eco`, `lro_top_eco`, `lro_slice_w32` and `lro_top_w32`; release 1.1's `lro_slice` and `lro_top` run bench and coverage only (`make bench-slice-mutants` and `make bench-top-mutants` run their mutants) |
+
+`make signoff-w32` runs the derivative's whole pass in one command: both
+levels to GDS, their sign-off runs, the own checks and the views. R22 and
+R23 ran the same steps from a script, before the target existed.
 
 ### Open in release 2.0
 
-- The top's sign-off misses: one signal pin's slew at SS (326.7 ps against
-  320 ps) and 14 clock pins' slew at TT (up to 91.4 ps against 60 ps);
-  `levels` and `record` cannot pass yet. All are in `signoff/pending`.
-- Flat timing of the top misses hold in shift mode at FF by 0.8 ps, on a
-  reset hop of the top's column 3. Func mode meets it (setup +18.4 ps, hold
-  +5.0 ps). IR at 1.25 times the workload's power passes at every slice
-  position (worst 1.358% VDD at slice 5, 1.387% VSS at slice 2).
-- The slice's one clock pin over the slew limit at TT, and the record rows
-  that only the derivative's closing pass writes (`signoff/pending`).
-- The top of R18 was floorplanned and placed on the slice's views after its
-  tree, not on the routed slice's; from the tree on it used the routed views.
-- The routed ECO at the top routes every net again (48 min in R18). R19
-  tried routing only the nets that it touches, with every other wire held:
-  a first round took 24.5 min and left markers for a second, since each
-  router iteration spans the whole die, so it saved nothing. A
-  closing pass of the derivative from a clean checkout is still projected at
-  about 4 h 50 min from R18's stage times, about 70 minutes inside a session's
-  six hours. The cuts not yet tried are to leave the ECO nothing to do (slew
-  repaired before routing to the ECO's bound) and more router threads.
-- The routed ECO reads hold with both corners loaded, and so reads the
-  `ring_in` port paths 20 to 30 ps worse than the fast corner alone does
-  (worst -32.2 against -7.5 ps, R19), and adds more hold buffers there than
-  the one-corner reading needs. Sign-off, one corner at a time, reads the top's hold at FF as
-  +4.4 ps. Judging the ECO's hold with the fast corner alone is next work.
+- Clock slew at TT: 23 of the top's clock pins read up to 97.8 ps against
+  60 ps (R23, worst `slice_seg_valid[1]/CLK`; R18 had 14 pins up to 91.4 ps),
+  and one of the slice's at 62.6 ps (R18 and R22). The top's `levels` waits
+  for the slice's run to pass, and `record` for the closing pass. All are in
+  `signoff/pending`.
+- Release 1.2's rebuild from the current head has not run to its end. R20,
+  from a3f9517, was cut short at the top when the machine was replaced; its
+  slice part matched R14's digests and passed sign-off. Since R16, the files
+  that release 1.2's build reads changed for the derivative (chain counts
+  taken from the netlist, a fixed outline where a level gives one, bumps
+  counted over the core, the ECO router's thread setting, which keeps R16's
+  single thread, and a reroute condition that only the derivative's top
+  sets), each meant to leave release 1.2's result as it was. R20 confirmed
+  that for the slice; for the top it is a reading of the changes, not a
+  rebuild (`runs/r20_release_1_2_rebuild.rst`). CI checks the synthesized
+  netlists' digests on every landing.
+- The top's routed ECO routes every net again (30 min at fourteen threads in
+  R23). The pass from a clean checkout fits a session with over two hours to
+  spare, so this is not cut further yet.
+- The derivative's outline is not yet among the locked limits, and its
+  closure to SIGNOFF PASS follows that.
 
 ## Release 1.1
 
@@ -331,6 +341,7 @@ deps` installs both (as root).
 | `make build/lro_top_w32/final.gds` | the derivative through every stage of both levels (the slice's stages first), on the release's stage scripts; `make trial-grt-w32` is R17's global route of the placed slice |
 | `make test-w32`, `make w32-cases` | the derivative's function checks (part of `make test`); its cases, generated from the copy's model |
 | `make w32-own-checks`, `make w32-views` | the own checks on the derivative's databases and sign-off runs (scan flush, four-state, flat timing, IR per slice position, measurements, the top's floorplan check, latency and the merged GDS's structure names), and its hand-off views in `build/w32/views/` |
+| `make signoff-w32` | the derivative's whole pass, outside CI: both levels to GDS, the whole sign-off of both (the slice's beside the top's build with `make -j2`), the own checks and the views; `make deps` first (R22 and R23 ran its steps in about 3 h 30 min) |
 
 `build/` holds every generated file and is not committed.
 
