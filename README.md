@@ -168,7 +168,7 @@ The routed slice, byte-equal in R18 and R22, is in
 | hand-off views | all 25 written by `make w32-views` from R22's slice and R23's top (`runs/r23/views_manifest.txt`) |
 | pass from a clean checkout (R22 and R23) | the slice to its views in 84 min and the top to its GDS in 65 min at twelve to fourteen threads, the top's sign-off in 33 min and the own checks in 24 min, with the slice's sign-off and the views beside them: about 3 h 26 min, over two hours inside a session's six. R18 had projected 4 h 50 min |
 | release 1.2 rebuilt (R20) | cut short when the machine was replaced: release 1.1's slice databases equal to R14's digests and SIGNOFF PASS `lro_slice_eco`; the top's part was not reached (`runs/r20_release_1_2_rebuild.rst`) |
-| CI | the landing of 0cb405d passed CI in 1,154 s; the dry run of `.ci/run` on a clean clone of ce5a6bf passed in 1,119 s. CI runs the mutants of `lro_slice_eco`, `lro_top_eco`, `lro_slice_w32` and `lro_top_w32`; release 1.1's `lro_slice` and `lro_top` run bench and coverage only (`make bench-slice-mutants` and `make bench-top-mutants` run their mutants) |
+| CI | the landing of 0cb405d passed CI in 1,154 s; the dry run of `.ci/run` on a clean clone of 02e7207, with an empty HOME and nothing else running, passed in 1,143 s. CI runs the mutants of `lro_slice_eco`, `lro_top_eco`, `lro_slice_w32` and `lro_top_w32`; release 1.1's `lro_slice` and `lro_top` run bench and coverage only (`make bench-slice-mutants` and `make bench-top-mutants` run their mutants) |
 
 `make signoff-w32` runs the derivative's whole pass in one command: both
 levels to GDS, their sign-off runs, the own checks and the views. R22 and
