@@ -15,7 +15,7 @@ COMMON_RTL := rtl/common/lro_pkg.sv \
 SLICE_RTL := $(COMMON_RTL) $(wildcard rtl/slice/*.sv)
 TOP_RTL := $(COMMON_RTL) $(wildcard rtl/top/*.sv)
 
-.PHONY: all synth synth-slice synth-top cells test lock bench-slice bench-top bench-slice-eco bench-top-eco bench-top-mutants bench-slice-mutants early-slice early-top model deps signoff
+.PHONY: all synth synth-slice synth-top cells test lock bench-slice bench-top bench-slice-eco bench-top-eco bench-top-mutants bench-slice-mutants early-slice early-top early-top-eco model deps signoff
 
 all: synth
 
@@ -81,8 +81,8 @@ cells: synth
 
 # continuous integration: the two longest runs, the tops' mutants of release 1.2 and of the
 # derivative, are listed first so that make -j3 starts them first
-test: lock bench-top-eco bench-top-w32 bench-slice-eco early-slice early-top check-floorplan-lro_slice \
-    eco-cases-check synth-digests bench-top bench-slice test-w32
+test: lock bench-top-eco bench-top-w32 bench-slice-eco early-slice early-top early-top-eco check-floorplan-lro_slice \
+    eco-cases-check merge-stage-test synth-digests bench-top bench-slice test-w32
 
 lock:
 	signoff lock
@@ -116,6 +116,9 @@ early-slice: build/lro_slice/place.odb
 # the slice has no views before routing, so its paths at the top wait for the whole run
 early-top: build/lro_top/synth.v
 	signoff run signoff/lro_top.toml -j $(THREADS) --early build/lro_top/synth.v -D slice_views= --out build/checks/lro_top_early
+
+early-top-eco: build/eco/lro_top/synth.v eco-src
+	signoff run signoff/lro_top_eco.toml -j $(THREADS) --early build/eco/lro_top/synth.v -D slice_views= --out build/checks/lro_top_eco_early
 
 # protocol models, outside CI
 model:

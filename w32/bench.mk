@@ -30,6 +30,14 @@ latency-w32: w32-src
 	LATENCY_DESIGN=designs/lro_slice_w32.json LATENCY_BUILD=$(W32_ROOT)/latency THREADS=$(THREADS) \
 	  sh $(W32_SRC)/tests/latency/run.sh
 
-test-w32: w32-cases-check bench-slice-w32 bench-top-w32 latency-w32
+# early runs of both levels, the slice on its placed database and the top on
+# its netlist, since the slice has no views before routing
+early-slice-w32: build/lro_slice_w32/place.odb w32-src
+	signoff run signoff/lro_slice_w32.toml -j $(THREADS) --early build/lro_slice_w32/place.odb --out build/checks/lro_slice_w32_early
 
-.PHONY: w32-cases w32-cases-check bench-slice-w32 bench-top-w32 latency-w32 test-w32
+early-top-w32: build/lro_top_w32/synth.v w32-src
+	signoff run signoff/lro_top_w32.toml -j $(THREADS) --early build/lro_top_w32/synth.v -D slice_views= --out build/checks/lro_top_w32_early
+
+test-w32: w32-cases-check bench-slice-w32 bench-top-w32 latency-w32 early-slice-w32 early-top-w32 check-floorplan-lro_slice_w32
+
+.PHONY: w32-cases w32-cases-check bench-slice-w32 bench-top-w32 latency-w32 early-slice-w32 early-top-w32 test-w32

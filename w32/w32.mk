@@ -1,19 +1,26 @@
 # 32-window derivative (release 2.0): levels lro_slice_w32 and lro_top_w32
 W32_ROOT := build/w32
 W32_SRC := $(W32_ROOT)/src
-W32_RTL_PATCHES := eco/flushes/rtl.patch w32/rtl.patch
+W32_RTL_PATCHES := eco/flushes/rtl.patch eco/column_grant/rtl.patch w32/rtl.patch
 W32_BENCH_PATCHES := eco/flushes/bench.patch $(wildcard w32/bench.patch)
 
 # The frozen sources with release 1.2's patch and the derivative's own. The RTL
 # and the bench are copied apart, so that a bench change leaves synthesis alone.
-$(W32_SRC)/.rtl_done: $(W32_RTL_PATCHES) $(shell find rtl tests/latency -type f 2>/dev/null)
-	rm -rf $(W32_SRC)/rtl $(W32_SRC)/tests/latency
-	mkdir -p $(W32_SRC)/tests
-	cp -a rtl $(W32_SRC)/
-	cp -a tests/latency $(W32_SRC)/tests/
+# The patched files reach the copy only where their content changed, and
+# synthesis depends on the files, so that a patch to one level's files leaves
+# the other level's synthesis, and all that is built from it, alone.
+W32_STAGE := $(W32_ROOT)/stage
+$(W32_SRC)/.rtl_done: $(W32_RTL_PATCHES) $(shell find rtl tests/latency -type f 2>/dev/null) flow/lib/sync_tree.sh
+	rm -rf $(W32_STAGE)
+	mkdir -p $(W32_STAGE)/tests
+	cp -a rtl $(W32_STAGE)/
+	cp -a tests/latency $(W32_STAGE)/tests/
 	for file in $(W32_RTL_PATCHES); do \
-	  patch -p1 -s -f --no-backup-if-mismatch -d $(W32_SRC) < $$file || exit 1; \
+	  patch -p1 -s -f --no-backup-if-mismatch -d $(W32_STAGE) < $$file || exit 1; \
 	done
+	flow/lib/sync_tree.sh $(W32_STAGE)/rtl $(W32_SRC)/rtl
+	flow/lib/sync_tree.sh $(W32_STAGE)/tests/latency $(W32_SRC)/tests/latency
+	rm -rf $(W32_STAGE)
 	touch $@
 
 $(W32_SRC)/.bench_done: $(W32_BENCH_PATCHES) $(W32_SRC)/.rtl_done $(shell find tb model -type f 2>/dev/null)
@@ -33,7 +40,7 @@ $(W32_SRC)/rtl/%: $(W32_SRC)/.rtl_done
 	@test -f $@
 
 # synthesis
-build/lro_slice_w32/synth.v: $(W32_SRC)/.rtl_done flow/synth/synth.tcl flow/synth/cell_count.py $(LIB_STAMP)
+build/lro_slice_w32/synth.v: $(W32_SLICE_RTL) flow/synth/synth.tcl flow/synth/cell_count.py $(LIB_STAMP)
 	mkdir -p build/lro_slice_w32/synth
 	SYNTH_TOP=lro_slice_w32 SYNTH_FILES="$(W32_SLICE_RTL)" SYNTH_BLOCKS="" SYNTH_BLOCK_FILES="" \
 	SYNTH_LIB_DIR=$(LIB_DIR) SYNTH_REPORT_DIR=build/lro_slice_w32/synth SYNTH_PERIOD_PS=$(PERIOD_PS) \
@@ -42,7 +49,7 @@ build/lro_slice_w32/synth.v: $(W32_SRC)/.rtl_done flow/synth/synth.tcl flow/synt
 	  status=$$?; cat build/lro_slice_w32/synth/cells.txt; exit $$status
 	mv $@.tmp $@
 
-build/lro_top_w32/synth.v: $(W32_SRC)/.rtl_done flow/synth/synth.tcl flow/synth/cell_count.py $(LIB_STAMP)
+build/lro_top_w32/synth.v: $(W32_TOP_RTL) $(W32_SLICE_RTL) flow/synth/synth.tcl flow/synth/cell_count.py $(LIB_STAMP)
 	mkdir -p build/lro_top_w32/synth
 	SYNTH_TOP=lro_top SYNTH_FILES="$(W32_TOP_RTL)" SYNTH_BLOCKS="lro_slice_w32" SYNTH_BLOCK_FILES="$(W32_SLICE_RTL)" \
 	SYNTH_LIB_DIR=$(LIB_DIR) SYNTH_REPORT_DIR=build/lro_top_w32/synth SYNTH_PERIOD_PS=$(PERIOD_PS) \
