@@ -78,7 +78,8 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=mixed",
-      "+test=empty_flush"
+      "+test=empty_flush",
+      "+test=handover"
     ]
   },
   "spec": "doc/specification.rst",

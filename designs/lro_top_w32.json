@@ -69,7 +69,7 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
-      "+test=stream",
+      "+test=stream +then=handover",
       "+test=flows",
       "+test=order",
       "+test=output",

@@ -19,7 +19,9 @@ R41 are faults of the flow found while making the release 1.2 ECO on the
 routed slice (R15), with the RTL of release 1.1 unchanged, and covered again
 by R16, the closing pass of release 1.2. Rows D1 to D4 are risks of the
 32-window derivative (release 2.0), each given as the case that would fail
-without its fix, with the fix as set up for the derivative.
+without its fix, with the fix as set up for the derivative. R42 is a fault of
+the top's column grant, shared by release 1.2 and the derivative, found by a
+load worked through the design after release 1.2's closing pass.
 
 Testbench runs are named as selected by ``+test=NAME``, and the specification
 lists what each run contains. The window-protocol and pipeline models are the
@@ -493,3 +495,23 @@ not been run is marked as such.
        placements of ``lro_slice_w32`` and no ``lro_slice`` (seen failing on
        release 1.2's top GDS); ``make w32-views`` writes every view under
        the level's name (R23, ``runs/r23/views_manifest.txt``)
+   * - R42
+     - Eight slices each hold eight timed-out 16-beat aggregates, and
+       ``dma_ready`` then stays high. At the owner's aggregate end two grants
+       are already in flight and open its next aggregate, so the column
+       changes hands only after the 16-beat throttle has cut the owner to
+       one beat in three. Every stage holds its source to the aggregate end,
+       so ``dma_valid`` is low in 336 of the 1,344 cycles in which two or
+       more columns hold beats, and the two slices of a column differ by 32
+       beats.
+     - high
+     - The end is seen at the capture, with one grant in flight. At a
+       switch that grant's beat is parked beside the column buffer and
+       enters it when its slice owns the column again, so the column changes
+       hands at the owner's first aggregate end after the waiting slice is
+       owed. The throttle is gone. The mend is ``eco/column_grant/rtl.patch``,
+       applied to the copies of release 1.2 and the derivative.
+     - ``make merge-stage-test`` in CI (one stage between two slice models,
+       seen failing on release 1.1's stage); bench run ``handover`` (seen
+       failing before the mend: 336 idle cycles, differences of 32 beats;
+       after it: none, and at most 16 beats)

@@ -753,8 +753,9 @@ through a synchronizer that asserts at once and releases after two flops of
 its domain, followed by two ordinary flops. ``rst_n`` then reaches the slices
 through a reset chain in each column, and ``ring_rst_n`` through one more
 flop. In ``test_mode`` each pin drives its reset directly.
-Either reset may be asserted alone and in any cycle, and no port accepts a
-transfer while the logic behind it is in reset.
+Either reset may be asserted alone and in any cycle, and ``rst_n`` is held low
+for at least 8 ``clk`` cycles. No port accepts a transfer while the logic
+behind it is in reset.
 
 .. list-table:: Reset timing at the top pins
    :header-rows: 1

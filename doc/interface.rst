@@ -332,7 +332,7 @@ Reason codes
      - FIN range end complete
    * - 4
      - flush
-     - all 32 slots filled
+     - all 32 slots filled, with no complete PSH or FIN range
    * - 5
      - flush
      - slide, a later segment lay at or beyond the range end
@@ -375,8 +375,7 @@ of a run are packed two per beat in slot order, and a run of odd length ends
 with element 1 empty. A lone element is element 0 of its own beat with element
 1 empty. A beat therefore never holds elements of two aggregates, and a beat
 ends an aggregate when one of its elements has EOB set. A flush whose bitmap is
-empty sends no beat and is not seen at the ports, although the flush counter
-counts it.
+empty sends no beat and is not seen at the ports.
 
 Order on dma_*
 --------------
@@ -430,13 +429,15 @@ without a combinational path to the outputs.
 
 When several slices are backlogged, the merge chain gives each busy column an
 equal share of the beats and each busy slice of a column an equal share of its
-column's beats, changing source only at aggregate ends. Over any interval the
-beat counts of two backlogged slices of one column differ by about one maximum
-aggregate plus the beats in flight. ``dma_*`` carries one beat per cycle while
-``dma_ready`` is high and several columns are busy. With only one column busy
-and both its slices backlogged, it carries about 0.79 beat per cycle for
-aggregates of one to four beats and 0.68 for 16-beat aggregates, because
-every switch between the two slices costs two idle grant cycles.
+column's beats, changing source only at aggregate ends. While both slices of
+a column are backlogged, their beat counts on ``dma_*`` differ by at most 20
+beats, one maximum aggregate of 16 beats plus four. ``dma_*`` carries a beat
+in every cycle in which ``dma_ready`` is high and two or more columns hold
+beats. With only one column busy and both its slices backlogged, it carries at
+least 0.99 beat per cycle, since a column changes owner without an idle
+cycle. Release 1.1 hands a column over more slowly, so there it is about 0.79
+beat per cycle with aggregates of one to four beats, and ``dma_*`` can idle
+while a column sends an aggregate at one beat in three.
 
 Slice segment and credit
 ------------------------
@@ -506,15 +507,16 @@ Slice aggregate and grant
        the column's three-entry buffer has room for the new beat and for one
        beat per earlier grant not yet captured.
    * - G6
-     - Once the spine has captured a beat with SOB from a slice, it grants
-       only that slice until it has captured that slice's beat with EOB. It
-       moves the grant to the other slice only when no grant to the old one is
-       in flight and the last beat captured from it ended an aggregate. A beat
-       ends an aggregate when either element has EOB or element 0 is empty.
+     - One slice owns a column at a time, and only its grants fill the
+       column's buffer. A beat ends an aggregate when either element has EOB
+       or element 0 is empty. The column changes owner only at the end of the
+       owner's aggregate, or when the owner has no grant in flight and no
+       aggregate open.
    * - G7
-     - Once the other slice of the column is owed 16 beats, the owner is
-       granted one beat at a time with no grant in flight, so grants to it
-       come at most every third cycle until its aggregate ends.
+     - A grant to the old owner that is in flight when the column changes
+       owner fetches the first beat of that slice's next aggregate. The spine
+       holds this beat aside and sends it ahead of the slice's next grants
+       when the slice owns the column again, so the slice sees no difference.
 
 Register ring
 =============
@@ -621,7 +623,9 @@ Slice node
      - CTRL
      - rw
      - 0x0001
-     - bit 0 enable. With enable 0 every segment goes out alone (reason 14).
+     - bit 0 enable. With enable 0 every segment goes out alone (reason 14,
+       or 8 when it lies behind its window base or the expected sequence
+       number).
    * - 0x01
      - TIMEOUT
      - rw
@@ -731,7 +735,9 @@ counter of the node in one cycle, and the ring side loads the copies into the
 counter registers in one ring cycle and clears busy. Both halves of a counter,
 and all counters of a node, therefore come from the same ``clk`` cycle. A
 write to SNAP while busy starts another snapshot after the current one, and
-busy stays set until that one has been copied.
+busy stays set until that one has been copied. A read of SNAP in the packet
+right behind the write returns busy 1, and busy clears within 8 ``ring_clk``
+cycles of the write, or of the end of the snapshot ahead of it.
 
 Events reach their counters some cycles after the port cycle they count. At
 the top, ACCEPTED and INPUT_STALLS count two cycles after the cycle at
@@ -742,6 +748,9 @@ are counted, so LONE, FLUSHES and DUPLICATES count three cycles after the S6
 decision. A snapshot requested after the
 traffic has stopped for these few cycles therefore holds every event.
 
+After ``rst_n`` rises, the top counters count port cycles from the 8th ``clk``
+edge on, so INPUT_STALLS includes the cycle before ``seg_ready`` rises.
+
 Configuration
 -------------
 
@@ -750,10 +759,11 @@ once. The slice uses its ``clk``-domain copy, which is loaded by a transfer of
 all four registers. A transfer starts on every write to one of them, at the
 end of ``ring_rst_n``, and when ``rst_n`` ends. A write made during a transfer
 starts another one after it, so the copy ends with the last values written. A
-segment uses the copy present when it passes each stage, so a change can reach
-some stages of a segment in flight before others. Software therefore changes
-SEG_SIZE and SEG_RECIP only while the slice is disabled and its windows have
-timed out. A change made with windows open keeps the rule that every
+written value is in the ``clk`` copy at most 12 ``ring_clk`` cycles after the
+write reaches its node. A segment uses the copy present when it passes each
+stage, so a change can reach some stages of a segment in flight before others.
+Software therefore changes SEG_SIZE and SEG_RECIP only while the slice is
+disabled and its windows have timed out. A change made with windows open keeps the rule that every
 descriptor gives one element, but not merging or sequence order. Sizes outside
 257 to 65535, or a SEG_RECIP that does not match SEG_SIZE, are not supported.
 
@@ -762,7 +772,7 @@ Reset at the ports
 
 ``rst_n`` resets every ``clk``-domain flop of the top and the slices.
 ``ring_rst_n`` resets every ``ring_clk``-domain flop. Either can be asserted
-alone, in any cycle.
+alone, in any cycle. ``rst_n`` is held low for at least 8 ``clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -784,7 +794,7 @@ alone, in any cycle.
      - words at the 1st to 4th ``ring_clk`` edges after ``ring_rst_n``
        rises are dropped, and every packet from the 5th edge on is handled
    * - ``ring_out``
-     - 0x0000
+     - 0x0000 from the 5th ``ring_clk`` edge after ``ring_rst_n`` falls
      - carries the packets handled
    * - slice ``seg_credit``
      - 0, from at most two cycles after the slice's ``rst_n`` port falls

@@ -379,9 +379,9 @@ S6 handles X, bound to window W at slot k, as follows.
        PSH or FIN and end_set is 0, end_slot becomes the larger of k and the
        head before the merge, end_set is set, and end_fin records FIN. W is
        flushed when end_set is set and bits 0 to end_slot are all set
-       (reason 3 with end_fin, else 2), or when all 32 bits are set
-       (reason 4). The word is written back and X's address and length go to
-       slot k.
+       (reason 3 with end_fin, else 2, also when all 32 bits are then set),
+       or otherwise when all 32 bits are set (reason 4). The word is written
+       back and X's address and length go to slot k.
 
 A close carried by X or by a timeout token flushes the closed window first, if
 it is not flushed yet. A lone element writes its address and length to slot 0
@@ -556,32 +556,66 @@ is captured by the spine two cycles after the grant, so a grant, its slice
 cycle and the capture form a three-cycle loop. A two-entry buffer would limit
 one slice to two beats in three cycles, and three entries let it send a beat
 in every cycle. A grant is given only when the beats in the buffer, plus the
-grants in flight, less the beat leaving in this cycle, plus one, come to at
-most three. The capture uses spine flops only.
+grants in flight and a parked beat that is due to enter, less the beat
+leaving in this cycle, plus one, come to at most three. The capture uses spine flops only.
 
 A beat ends an aggregate when either element has EOB set or element 0 is
-empty. A capture with ``agg_valid`` at 0 does not end an aggregate. The grant
-stays with one slice from its beat with SOB until its beat with EOB has been
-captured, and it moves to the other slice only when no grant is in flight (two
-idle grant cycles) and the last beat captured ended an aggregate. The request
-of each slice is its ``agg_valid``, registered.
+empty. A capture with ``agg_valid`` at 0 does not end an aggregate. One slice
+owns the column at a time, and only its grants fill the buffer. The end of
+the owner's aggregate is seen in the cycle of its capture, when the grant
+after it is already in flight. If the column changes hands at that end, the
+beat of that grant, which opens the old owner's next aggregate, is parked in a
+one-entry register beside the buffer. It enters the buffer ahead of that
+slice's next grants when the slice owns the column again. The parked beat
+always belongs to the slice that does not own the column, so one entry is
+enough. It enters in the cycle after the switch, in the slot that the grant
+in flight had reserved. Without such a grant it waits for room, and the new
+owner's grants wait for it. The request of each slice is its ``agg_valid``,
+registered, and a parked beat counts as a request.
 
 Between the two slices of a column a signed balance of seven bits, saturating
-at +-63, counts every captured beat, up for one slice and down for the other.
-At an aggregate end with no grant in flight the column goes to the waiting
-slice when the owner no longer requests or when the waiting slice has had no
-more beats than the owner. A slice that neither owns the column nor requests
-forfeits what it is owed, so credit never outlives the contention that earned
-it. Once the waiting slice is owed 16 beats, the owner is granted one beat at
-a time with no grant in flight, so that no grant runs past its aggregate end
-and the column changes hands at that end.
+at +-63, counts every captured beat, parked ones included, up for one slice
+and down for the other. The column goes to the waiting slice at the first
+aggregate end of the owner at which the waiting slice requests and either the
+owner no longer requests or the waiting slice has had no more beats than the
+owner. An owner with no grant in flight and no open aggregate hands the
+column over under the same rule. A slice that neither owns the column nor
+requests forfeits what it is owed, so credit never outlives the contention
+that earned it. The grant loop needs no idle cycle at a switch, so one
+backlogged column can send a beat in every cycle.
 
-Over any interval the beat counts of two backlogged slices of a column differ
-by about one maximum aggregate plus the beats in flight. One beat per cycle
-holds when several columns are busy. A single column with both slices
-backlogged runs at about 0.79 beat per cycle with aggregates of one to four
-beats and 0.68 with 16-beat aggregates, because every switch costs two idle
-grant cycles.
+The figures below are the ones that verification holds the design to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - figure
+     - bound
+     - checked by
+   * - one stage, both slices backlogged, output always ready: beats per cycle
+     - at least 0.99
+     - ``make merge-stage-test``
+   * - one stage, the same load: difference of the two slices' beat counts
+     - at most one longest aggregate
+     - ``make merge-stage-test``
+   * - ``dma_*`` idle while ``dma_ready`` is high and two or more columns hold
+       beats
+     - never
+     - bench run ``handover``
+   * - two backlogged slices of a column, difference of their beat counts on
+       ``dma_*``
+     - at most 20 beats
+     - bench run ``handover``
+   * - one busy column with both slices backlogged, beats per cycle on
+       ``dma_*``
+     - at least 0.99
+     - bench run ``handover`` (measured, 0.996 with two-beat aggregates)
+
+Release 1.1's stage has no parked beat. It stops granting at a known
+aggregate end until no grant is in flight, and once the waiting slice is owed
+16 beats it grants the owner one beat at a time, so a column that holds the
+chain can then send only one beat in three.
 
 Stage k shares ``dma_*`` between the upstream bus and its own column with a
 second signed balance, saturating at +-63. It adds k for each local beat sent
@@ -1663,6 +1697,14 @@ accepted descriptor gives exactly one element. A case made for another
        after a timeout), and slides whose new window completes at once, so
        that two counted flushes fall in one cycle. FLUSHES is read in every
        slice after each group. Release 1.2 and later
+   * - ``handover``
+     - every slice holds timed-out aggregates with ``dma_ready`` low, then
+       drains them with ``dma_ready`` high: 16-beat aggregates, 8 and 12
+       beats, 11 windows a slice (27 in the 32-window derivative), and two
+       columns alone with two-beat aggregates. Fails on an idle ``dma_*``
+       cycle while two or more columns hold beats and on a share difference
+       above 20 beats. Release 1.2 and later; the derivative plays it after
+       ``stream`` in the same run, since sign-off takes at most 12 runs
 
 Mutants that the bench does not catch
 -------------------------------------

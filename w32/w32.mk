@@ -2,7 +2,7 @@
 W32_ROOT := build/w32
 W32_SRC := $(W32_ROOT)/src
 W32_RTL_PATCHES := eco/flushes/rtl.patch eco/column_grant/rtl.patch w32/rtl.patch
-W32_BENCH_PATCHES := eco/flushes/bench.patch $(wildcard w32/bench.patch)
+W32_BENCH_PATCHES := eco/flushes/bench.patch $(wildcard w32/bench.patch) eco/column_grant/bench.patch w32/column_grant_bench.patch
 
 # The frozen sources with release 1.2's patch and the derivative's own. The RTL
 # and the bench are copied apart, so that a bench change leaves synthesis alone.

@@ -87,7 +87,7 @@
        tail_q <= next_slot;
        if (pop_local) begin
          head_q <= rotate(head_q);
-@@ -95,56 +110,85 @@
+@@ -95,56 +110,90 @@
      end
    end
  
@@ -123,7 +123,6 @@
    logic              open_now;
    logic              idle;
    logic [2:0]        claimed;
-+  logic [2:0]        claimed_now;
    logic              room;
 +  logic              push_room;
 +  logic              push_now;
@@ -147,18 +146,24 @@
 +  assign open_now = owner_beat ? ~capture_end : column_open_q;
    assign idle = ~(|grant_q) & ~(|grant_delay_q);
 -  assign claimed = {1'b0, occupancy} + {2'b00, |grant_q} + {2'b00, |grant_delay_q};
-+  assign claimed = {1'b0, occupancy} + {2'b00, |grant_q | park_waiting} + {2'b00, |grant_delay_q | park_push_q};
++  assign claimed = {1'b0, occupancy} + {2'b00, |grant_q} + {2'b00, |grant_delay_q | park_push_q};
    assign room = claimed <= {2'b00, pop_local} + 3'd2;
-+  assign claimed_now = {1'b0, occupancy} + {2'b00, |grant_q} + {2'b00, |grant_delay_q | park_push_q};
-+  assign push_room = claimed_now <= {2'b00, pop_local} + 3'd2;
    assign other = ~owner_q;
-+  assign other_wants = request_q[other] | park_waiting;
-   assign other_owed = owner_q ? (column_balance_q <= 7'sd0) : (column_balance_q >= 7'sd0);
+-  assign other_owed = owner_q ? (column_balance_q <= 7'sd0) : (column_balance_q >= 7'sd0);
 -  assign switch_owner = ~open_now & idle & request_q[other] & (~request_q[owner_q] | other_owed);
 -  // a grant beyond an unseen aggregate end can open the next aggregate of the same slice, so once the
 -  // waiting slice is owed a long aggregate the owner gets one beat at a time until the column is handed over
 -  assign hold_back = request_q[other] & (owner_q ? (column_balance_q <= -7'(OWED_LIMIT)) : (column_balance_q >= 7'(OWED_LIMIT)));
 -  assign drain = ~open_now & ~switch_owner & request_q[other] & other_owed;
++  assign other_wants = request_q[other] | park_waiting;
++  // the owner's beat captured now and the one before are not in the balance yet
++  always_comb begin
++    if (owner_q) begin
++      other_owed = owner_beat ? (balance_next <= 7'sd1) : (balance_next <= 7'sd0);
++    end else begin
++      other_owed = owner_beat ? (balance_next >= -7'sd1) : (balance_next >= 7'sd0);
++    end
++  end
 +
 +  // the column changes hands at the first aggregate end of the owner after the waiting slice is owed
 +  assign switch_owner = ~park_first_q & other_wants & (~request_q[owner_q] | other_owed) & (owner_end | (~open_now & idle));
@@ -170,9 +175,10 @@
 +  // The new owner's parked beat enters the column buffer in the cycle after the switch, in the slot
 +  // of the grant in flight, which the parked beat of the old owner takes. Without such a grant it
 +  // waits for room, and the new owner's grants wait for it.
-+  assign push_now = (switch_owner & park_waiting & (|grant_q | push_room)) | (park_first_q & push_room);
-+  assign push_later = (switch_owner & park_waiting & ~(|grant_q | push_room)) | (park_first_q & ~push_room);
-+  assign grant = room & request_q[next_owner] & ~park_first_q & ~push_later;
++  assign push_room = room | (|grant_q);
++  assign push_now = (switch_owner & park_waiting & push_room) | (park_first_q & room);
++  assign push_later = (switch_owner & park_waiting & ~push_room) | (park_first_q & ~room);
++  assign grant = room & request_q[next_owner] & ~park_first_q & ~push_later & ~(push_now & ~(|grant_q));
  
    // beat balance, north minus south
    // every captured beat counts, and a slice that waits without a beat while the other owns the column
@@ -192,7 +198,7 @@
        balance_step = column_balance_q - 7'sd1;
      end
      if ((north_forfeits & (balance_step < 7'sd0)) | (south_forfeits & (balance_step > 7'sd0))) begin
-@@ -157,18 +201,30 @@
+@@ -157,18 +206,30 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        request_q <= 2'b00;

@@ -12,9 +12,8 @@ iverilog -g2012 -o "$work/merge_stage.vvp" "$source_dir/rtl/common/lro_pkg.sv" \
   "$here/merge_stage_tb.sv" > "$work/compile.log" 2>&1 || { cat "$work/compile.log"; exit 1; }
 
 # seed, longest aggregate, stall north and south (%), pauses (per mille), ready (%)
-# Backlogged runs with dma_ready high are held to one beat per cycle and to a
-# share difference of one longest aggregate plus the three beats that the
-# grant loop can hold.
+# Backlogged runs with the output always ready are held to one beat per cycle
+# and to a share difference of one longest aggregate.
 status=0
 while read -r seed length north south pauses ready; do
   log="$work/run_${seed}.log"
@@ -30,7 +29,7 @@ while read -r seed length north south pauses ready; do
   [ "$errors" -eq 0 ] || verdict=fail
   if [ "$north$south$pauses" = "000" ] && [ "$ready" -eq 100 ]; then
     awk -v rate="$rate" 'BEGIN { exit !(rate >= 0.99) }' || verdict=fail
-    [ "$difference" -le $((length + 3)) ] || verdict=fail
+    [ "$difference" -le "$length" ] || verdict=fail
   fi
   echo "merge stage run $seed: aggregates up to $length, stalls $north/$south, pauses $pauses, ready $ready:" \
     "rate $rate, difference $difference, errors $errors, $verdict"
