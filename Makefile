@@ -130,10 +130,11 @@ deps:
 	apt-get update
 	apt-get install -y rumur iverilog
 
-# Release 1.2, outside CI: release 1.1 to GDS, the FLUSHES ECO on its routed slice, the sign-off of
-# both ECO configurations, the project's own checks on the ECO databases and the ECO's views.
-# SIGNOFF_FLAGS=--record makes it the recording pass. With make -j2 the slice ECO and its sign-off
-# run while the top is built; the own checks read sign-off's outputs, so they come after it.
+# Release 1.2, outside CI: release 1.1's slice to GDS, the FLUSHES ECO on it, the top laid out
+# from the patched RTL on the ECO slice's views, the sign-off of both configurations, the project's
+# own checks on their databases and their views. SIGNOFF_FLAGS=--record makes it the recording
+# pass. With make -j2 the slice's sign-off runs while the top is built; the own checks read
+# sign-off's outputs, so they come after it.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) eco-runs
