@@ -306,6 +306,8 @@ that 56% utilization of the scan-inserted netlist gives is 142.128 x 94.770 um,
 and the top that follows from it is 585.792 x 224.100 um; the specification
 derives both (sections "Utilization and outline" and "Top outline"). Any later
 RTL change needs a reason from a report, a review finding or a failing test.
+The column grant patch (`eco/column_grant/rtl.patch`, release 1.2 and the
+derivative) has the reason of design review R42 and its failing bench run.
 
 ## Tools
 
@@ -320,17 +322,18 @@ deps` installs both (as root).
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: the lock, design, bench and coverage checks at both levels for release 1.1, the same with the mutant check for the release 1.2 configurations on the patched copy and for the derivative's two configurations (`make test-w32`), the synthesized netlists of both releases against their digests, the check that `eco/flushes/cases.patch` equals what the patched model generates, synthesis, the slice through placement, the early sign-off runs at both levels and the floorplan check |
+| `make test` | the test command of CI: the lock, design, bench and coverage checks at both levels for release 1.1, the same with the mutant check for the release 1.2 configurations on the patched copy and for the derivative's two configurations (`make test-w32`), the merge stage between two slice models (`make merge-stage-test`), the synthesized netlists of both releases against their digests, the check that `eco/flushes/cases.patch` equals what the patched model generates, synthesis, both slices through placement, the early sign-off runs of all five levels (release 1.1's slice and top, release 1.2's top, the derivative's slice and top) and the floorplan checks of both placed slices |
 | `make synth` | synthesizes the slice and the top into `build/<level>/synth.v` |
 | `make place` | floorplan, power grid and placement of both levels; the top's needs the routed slice's views |
 | `make route-<level>`, `make final-<level>`, `make gds-<level>` | detailed routing, fill and the final database, and the merged GDS of one level |
 | `make deps` | installs the Debian packages that the closing pass needs beyond CI's (`rumur`, `iverilog`) |
 | `make bench-slice-mutants`, `make bench-top-mutants` | release 1.1's bench, coverage and mutant checks, which CI runs without the mutants |
 | `make model` | the Murphi models of the window protocol and the slice pipeline (outside CI, about six minutes) |
-| `make signoff` | release 1.2, outside CI: release 1.1 to GDS, its digests checked against R14's, the FLUSHES ECO on the routed slice, the whole sign-off of both ECO configurations, the own checks on the ECO databases and the ECO's views; with `SIGNOFF_FLAGS=--record` on an empty build folder it is the closing pass (R16, 3 h 52 min); run `make deps` first |
+| `make signoff` | release 1.2, outside CI: release 1.1's slice to GDS, its digests checked against R14's, the FLUSHES ECO on the routed slice, the top laid out from the patched RTL on the ECO slice's views, the whole sign-off of both configurations, the own checks on their databases and their views; with `SIGNOFF_FLAGS=--record` on an empty build folder it is the closing pass; run `make deps` first |
 | `make signoff-1.1` | release 1.1 alone, as R14 built it: every level to GDS, the whole sign-off of both levels, the own checks and the views; `make -j2 signoff-1.1 model THREADS=8 SIGNOFF_FLAGS=--record` on an empty build folder is release 1.1's closing pass (3.9 hours in R14) |
 | `make eco-src`, `make eco-cases` | the patched copy of the sources in `build/eco/src`; the expected outputs of the patched model, written to `eco/flushes/cases.patch` |
-| `make eco-slice`, `make eco-top` | the ECO slice (`build/eco/lro_slice`: resynthesized patched RTL, edited and rerouted database, final files, GDS, timing views) and the ECO top (release 1.1's layout merged with the ECO slice) |
+| `make eco-slice`, `make eco-top` | the ECO slice (`build/eco/lro_slice`: resynthesized patched RTL, edited and rerouted database, final files, GDS, timing views) and release 1.2's top (`build/eco/lro_top`: the patched RTL through every stage to GDS, on the ECO slice's views) |
+| `make merge-stage-test` | one patched merge stage between two slice models in Icarus: aggregates never interleaved, one beat per cycle and a share difference of at most one longest aggregate with both slices backlogged |
 | `make eco-own-checks`, `make eco-views`, `make eco-images` | the own checks on the ECO databases, the ECO's hand-off views in `build/eco/views/`, and the pictures of the ECO slice |
 | `make views` | hand-off views of both levels from their final databases into `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, scan chain description, bump picture), with a manifest in `build/views/README.txt` |
 | `make scan-hops-<level>` | hold slack at FF in shift mode of every scan hop before hold repair, split by hops on one clock leaf and hops across leaves (`build/<level>/reports/scan_hops.txt`) |
