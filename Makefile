@@ -80,9 +80,10 @@ cells: synth
 	python3 flow/synth/cell_count.py build/lro_top/synth.v lro_top
 
 # continuous integration: the two longest runs, the tops' mutants of release 1.2 and of the
-# derivative, are listed first so that make -j3 starts them first
-test: lock bench-top-eco bench-top-w32 bench-slice-eco early-slice early-top early-top-eco check-floorplan-lro_slice \
-    eco-cases-check merge-stage-test synth-digests bench-top bench-slice test-w32
+# derivative, are listed first so that make -j3 starts them first, then the derivative slice's
+# placement, the longest chain after them
+test: lock bench-top-eco bench-top-w32 check-floorplan-lro_slice_w32 bench-slice-eco early-slice early-top early-top-eco \
+    check-floorplan-lro_slice eco-cases-check merge-stage-test synth-digests bench-top bench-slice test-w32
 
 lock:
 	signoff lock

@@ -54,7 +54,7 @@ if {$unplaced > 0} {
 
 # routing layers
 set top_layer [lindex [split $signal_layers -] 1]
-set limit [dict get {lro_slice M6 lro_top M7} $design]
+set limit [dict get {lro_slice M6 lro_slice_w32 M6 lro_top M7} $design]
 if {$top_layer ne $limit} {
   fail "signal routing is set up to $top_layer, the limit is $limit"
 } else {
@@ -185,7 +185,7 @@ proc port_centres {pattern axis} {
   return [lsort -real $values]
 }
 
-if {$design eq "lro_slice"} {
+if {$design in {lro_slice lro_slice_w32}} {
 
   # utilization by the specification's definition, from the netlist's area
   set property [odb::dbDoubleProperty_find $block netlist_cell_area]
