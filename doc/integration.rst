@@ -36,16 +36,24 @@ counts only the flushes that queue a builder job (doc/interface.rst,
 routed slice of release 1.1: no cell moved, two gates were removed, none
 added apart from two filler cells in their sites, and 16 nets were routed
 again. The clock tree, the pins, the outline and the grid are release 1.1's,
-and the top's own layout is unchanged. The views of release 1.2 are those
-of R16 (``runs/r16_release.rst``), its closing pass; their manifest, with
-each file's digest, is ``runs/r16/views_manifest.txt``. The comparison below
+and in R16 the top's own layout was release 1.1's. Release 1.2 also mends
+the top's column grant (doc/interface.rst, "DMA output"), which is top logic,
+so its top is laid out again from the patched RTL in R24
+(``runs/r24_release_1_2_column_grant.rst``), inside release 1.1's outline and
+with its ports, pin sides and bump map. R24's top has not reached its
+sign-off and views yet. Until it does, the signed-off views of release 1.2
+are those of R16 (``runs/r16_release.rst``), whose top lacks the mend; their
+manifest, with each file's digest, is ``runs/r16/views_manifest.txt``. The
+top's netlist, parasitics, constraints, timing models, scan description and
+GDS change with R24; whether its abstract and the slice's views stay R16's
+is for R24's view manifest to show. The comparison below
 was made in R15, the development build of the ECO on release 1.1's
 databases, whose views equal R16's by digest except for the SPEF files'
 date line, the GDS files' time stamps and the order of two SRAMs' derate
 lines in the slice's SDC files.
 
 ``make eco-views`` writes the views of release 1.2 into ``build/eco/views/``.
-Against release 1.1's views (R14) they compare as follows.
+Against release 1.1's views (R14), R16's compare as follows.
 
 .. list-table:: Views of release 1.2 against release 1.1
    :header-rows: 1

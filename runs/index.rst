@@ -280,6 +280,18 @@ at the corner given; a dash is a figure that the run did not reach.
      - 0 markers after the routed ECO; sign-off DRC passes
      - 7,493 / 4,689
      - r22_w32_clean_pass.rst
+   * - R24
+     - c50a668, a18c954
+     - release 1.2 with the column grant from a clean checkout: release 1.1's
+       slice equal to R14's but for its global-route database, the slice ECO
+       as in R16 and SIGNOFF PASS ``lro_slice_eco``; top laid out again from the patched RTL through its first detailed route, its routed ECO (39 hold and 79 slew buffers) still routing
+     - +15.2 / +91.6 (global route)
+     - 0 / 0
+     - slice +3.2 (ECO stage); top +10.0 (global route)
+     - none
+     - slice 0 markers; top 1,262 markers after the first route, which the ECO routes again
+     - 5,330 / 5,039 (global route)
+     - r24_release_1_2_column_grant.rst
 
 The bench runs of the same commit (``signoff run ... --only lock,design,bench,coverage``)
 passed at both levels, with ``bench_accept_pct`` 100 and line and branch coverage

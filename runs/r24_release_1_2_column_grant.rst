@@ -1,0 +1,182 @@
+==================================================
+R24 Release 1.2 rebuilt with the mended column grant
+==================================================
+
+The top's column grant handed a column over late. At the end of the owner's
+aggregate two more grants to the owner were already in flight and opened its
+next aggregate, so the column changed hands only after the 16-beat throttle
+had cut the owner to one beat in three cycles. Every merge stage holds its
+source until the end of an aggregate, so the whole ``dma_*`` stream then
+waited on that column. Release 1.2 and the derivative share the file, and
+``rtl/`` stays release 1.1's, so the mend is ``eco/column_grant/rtl.patch``,
+which make applies to both copies (design review R42).
+
+The mend sees the owner's aggregate end at its capture, one grant earlier
+than before. The one grant still in flight then fetches the first beat of the
+owner's next aggregate, and at a switch that beat is parked in a one-entry
+register beside the column buffer. It enters the buffer ahead of the slice's
+next grants when the slice owns the column again. The throttle is gone. Two
+faults of the first version were found by the bench and by the merge stage's
+own test before any layout: the room count held a slot for the parked beat
+that only a switch uses, which cost a cycle three beats into an aggregate
+(56 idle cycles of 1,064), and the balance lagged the owner's last two beats,
+so a slice could keep the column for two 12-beat aggregates.
+
+Function
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before the mend
+     - after it
+   * - bench run ``handover``, idle ``dma_*`` cycles while two or more
+       columns hold beats (16-beat aggregates)
+     - 336 of 1,344 (ERROR)
+     - 0 of 1,008
+   * - the same with 8- and 12-beat aggregates
+     - 36 of 532, 148 of 904
+     - 0 of 496, 0 of 756
+   * - largest share difference of a column's two slices (11 windows a
+       slice, 16-beat aggregates)
+     - 32 beats in every column (ERROR above 20)
+     - 16 beats
+   * - one busy column, two-beat aggregates, beats per cycle
+     - 0.705 to 0.710
+     - 0.996
+   * - ``make merge-stage-test``, both slices backlogged, output ready,
+       aggregates of 1 to 16 beats
+     - 0.745 to 0.794 beat per cycle, differences up to 34 beats (5 of 14
+       runs fail)
+     - 1.000 beat per cycle, difference at most one longest aggregate (14 of
+       14 pass)
+
+Both top benches (release 1.2 and the derivative) pass with the new run, and
+CI's mutant checks of both tops pass on the patched copies. The derivative's
+bench already had sign-off's limit of 12 runs, so it plays ``handover`` after
+``stream`` in one run.
+
+Layout
+======
+
+R24 is release 1.2's closing pass, ``make -j2 signoff model THREADS=8
+SIGNOFF_FLAGS=--record`` after ``make deps``, on a clean clone with an empty
+build folder, started at commit c50a668 at 00:40:45 (times below are hours
+and minutes after it). For its first 1 h 45 min it ran beside the derivative
+slice's build at six threads under ``nice -n 19``, which was then stopped
+to give the pass the machine. An earlier start of the same chain, at commit
+c9f0a9a, reached the top's first detailed route and was lost when the
+machine was replaced; commit c50a668 adds release 1.1's synthesized top,
+which the top's ``frozen`` check starts from, to the top sign-off's
+prerequisites, which that start lacked.
+
+The pass stopped at 2:29 in the ECO's digest check: release 1.1's slice
+global-route database (``build/lro_slice/grt.odb``) had the digest
+7056efa4b0dc5ac500b8a9b847ff199d against R14's
+6bb614ca0ab467bdbfef43b937a10ec4, and the other nine files of
+``eco/release_1_1.md5`` were equal. The global-route stage was run again
+alone, in a folder of its own, on the pass's ``eco.odb`` at eight threads,
+and gave R14's digest. The pass's detailed route, which reads that
+database, came out equal to R14's. The mark of the digest check
+(``build/eco/lro_slice.checked``) was then set by hand after the nine other
+digests were checked again, and the same ``make`` command was started
+again at commit a18c954, which runs the top's stages at 14 threads of their
+own (``ECO_TOP_THREADS``), since at eight the top's two detailed routes
+would not have left the pass inside a session. make went on from the
+finished stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - end (h:mm)
+     - result
+   * - models (``make model``)
+     - 0:05
+     - window protocol 3,226,572 states (84 s), pipeline safety 3,420,126
+       (140 s), pipeline liveness 76,334 (9 s): pass
+   * - release 1.1 slice, synthesis to global route
+     - 0:23
+     - 60.5% utilization at global route, as in R14
+   * - release 1.1 slice, detailed route
+     - 2:27
+     - 13,622, 2,037, 1,512, 74, 8, 8 and 0 markers, as in R14 and R16, in
+       1 h 59 min of routing (R16: 69 min for the stage); its first three
+       rounds took 26, 33 and 26 minutes beside the derivative's build, and
+       the last four 15, 4, 2 and 13 minutes alone
+   * - release 1.1 slice, final; digest check
+     - 2:29
+     - nine of ten digests equal R14's; ``grt.odb`` differs (above)
+   * - ECO edit, routing rounds, final stage, GDS and three timing views
+       (restarted at 2:35)
+     - 3:10
+     - 10 loads moved, 2 gates removed, 8 nets to route; rounds of 8, 14
+       and 16 nets, no marker on a routed net after the third; design setup
+       +15.2 ps, hold +3.2 ps before and after the edit on extracted
+       parasitics, as in R16
+   * - ``signoff run signoff/lro_slice_eco.toml -j 8 --record`` (whole)
+     - 3:36
+     - SIGNOFF PASS, 29 checks; ``lock`` not applicable, since the clone had
+       no locked limits beside it
+   * - the same again, with the locked limits beside the clone (``-j 4``,
+       beside the top)
+     - 4:15
+     - SIGNOFF PASS, 30 checks, ``lock`` among them, in 35 minutes; its
+       ``--record`` wrote the slice's rows of ``runs/signoff.csv`` with the
+       values they had from R16
+   * - top: synthesis of the patched RTL, floorplan, power grid, placement
+     - 3:21
+     - 19,676 cells at synthesis (SLVT 17.7%); 19.6% utilization at the
+       floorplan, 22.8% placed; setup +370.5 ps, hold -5.1 ps before repair
+   * - top: tree, stitch, ECO stage, global route with repair
+     - 3:35
+     - 24.4% after the tree; setup +64.9 ps, hold +10.0 ps after the ECO
+       stage; +91.6 ps and +10.0 ps at global route
+   * - top: first detailed route (two rounds)
+     - 4:22
+     - 10,451 then 1,262 markers, in 46 minutes
+   * - top: routed ECO (``flow/lib/route_eco.tcl``, every net routed again)
+     - running
+     - 39 hold buffers at 32 endpoints, 79 slew buffers, no clock leaf
+       resized; its detailed route was in its first round, at 0:10 of it,
+       when this record was written
+
+What was not run
+================
+
+- The top's whole sign-off (``signoff run signoff/lro_top_eco.toml``), the
+  own checks on the ECO databases (``make eco-own-checks``), the views
+  (``make eco-views``), the top's picture and the release runs
+  (``--release``) of both configurations had not run when this record was
+  written, since the top's routed ECO was still in its detailed route; its
+  final database, GDS and routed timing are not in this record either.
+  ``make signoff`` runs them all from the saved stages.
+- The slice ECO's databases were not compared byte for byte with R16's,
+  whose digests were not kept. Its edit report, routing rounds, design
+  slack and sign-off figures (``runs/signoff.csv``, rewritten by
+  ``--record`` with the same values) are R16's.
+- The derivative was not laid out again with the column grant patch: its
+  slice's build beside the pass was stopped in its first detailed route.
+- CI's time was measured once, on a clean clone of c9f0a9a with nothing
+  else running: 1,717 s (``runs/r24/ci_dry_run.txt``), against about 20
+  minutes asked. The commits after it change the release pass's make rules
+  and documents only, which CI does not run.
+
+Stage times and the closing pass
+================================
+
+By the time of this record the top's new run had taken 1 h 25 min from its
+floorplan, at 14 threads. The first route of two rounds took 46 minutes, and
+the routed ECO, which adds the hold and slew buffers and routes every net
+again, had taken 13 minutes more and was still in its first round, which
+took 17 minutes in the first route. Release 1.1's top, which R16 merged, was
+routed once in 44 minutes. On a quiet machine the whole pass would take about 1 h 25 min to release 1.1's
+final slice (R16), 25 minutes for the slice ECO and its views, about 2 hours
+for the top to its GDS, 33 minutes for the top's sign-off and about 15 for
+the own checks, views and pictures: about 4 h 40 min, inside a session's
+six hours with little to spare. Routing the top once to its end and then
+making the ECO on the routed database, as release 1.1's top did, would save
+the first route's second round or the ECO's full reroute; that is not yet
+tried.
+

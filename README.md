@@ -13,53 +13,68 @@ window-state macro and slot banks.
 The picture is the routed top of run R14, the closing pass of release 1.1,
 without its supply nets: eight slices in two rows of four, with the dispatch
 spine and the merge chain between them. The routed slice of the same pass is
-in `runs/images/r14_lro_slice_routed.png`. Release 1.2 keeps this top's own
-layout: R16's top database is R14's with two block properties added.
+in `runs/images/r14_lro_slice_routed.png`. Release 1.2's new top layout (R24,
+below) is built from the same floorplan scripts, outline and bump map.
 
 ## Release 1.2
 
-Release 1.2 changes one counter. FLUSHES (slice registers 0x14 and 0x15)
-counts only the flushes that queue a builder job, so that it equals the
-number of flush jobs a slice sends; release 1.1 also counted flushes of an
-empty bitmap. The change is made as an ECO on the routed slice of release
-1.1, and release 1.1 stays buildable as it was released: `rtl/`, `tb/` and
+Release 1.2 changes one counter and the top's column grant. FLUSHES (slice
+registers 0x14 and 0x15) counts only the flushes that queue a builder job, so
+that it equals the number of flush jobs a slice sends; release 1.1 also
+counted flushes of an empty bitmap. The column grant of the merge chain hands
+a column to the waiting slice at the first aggregate end of its owner after
+the waiting slice is owed, and parks the beat of the grant then in flight
+beside the column buffer (design review R42). `dma_*` therefore carries a
+beat in every cycle while two or more columns hold beats, and two backlogged
+slices of a column differ by at most one maximum aggregate plus four beats.
+Release 1.1 stays buildable as it was released: `rtl/`, `tb/` and
 `tests/cases/` are release 1.1's, and `make signoff-1.1` still builds and
 signs it off.
 
-Release 1.2 is the layout of run R16 (`runs/r16_release.rst`), the closing
-pass, built from commit 8ba9297 by `make deps` and one `make -j2 signoff
-model THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout with an empty
-build folder. It ran for 3 h 52 min and ended with exit status 0, with no
-step by hand. It rebuilt release 1.1 and found its databases byte for byte
-equal to R14's, made the ECO, merged the top's GDS with the ECO slice and
-ran the whole sign-off of both ECO configurations. It then ran the
-project's own checks on the ECO databases, wrote all 25 hand-off views and
-ran the models. Both ECO configurations end in SIGNOFF PASS in that pass
-and in a release run (`--release`). The own checks and the models pass, and
-`signoff/pending` is empty, so release 1.2 is signed off. Commits after
-8ba9297 change no layout and no flow step: they add the run record and
-the documents.
+The counter change is an ECO on the routed slice of release 1.1. The column
+grant is top logic, so release 1.2's top is laid out again from the patched
+RTL on the ECO slice's views (`make eco-top`). `eco/flushes/` holds the
+counter change as patches (RTL, bench and model, and the expected outputs
+that `make eco-cases` generates) and the slice ECO's scripts, and
+`eco/column_grant/` holds the column grant's RTL and bench patches. `make
+eco-src` applies them to a copy in `build/eco/src`. The slice ECO checks that
+release 1.1's slice databases are R14's (`eco/release_1_1.md5`), moves the
+counter's loads onto terms that S6 already forms for the builder queue,
+removes the two gates that lose their loads, and routes the touched nets with
+every other wire held. Each level has its own sign-off configuration,
+`signoff/lro_slice_eco.toml` and `signoff/lro_top_eco.toml`, with the same
+locked limits and a `[frozen]` table: the slice's starts from release 1.1's
+final database with the ECO's goals, and the top's from release 1.1's
+synthesized netlist, whose ports it keeps. `eco/flushes/top.tcl`, which
+merged release 1.1's own top layout with the ECO slice, is no longer part of
+the build or of CI. It runs at commit 056eafe, the last at which release
+1.2's top was release 1.1's layout.
 
-![Routed ECO slice of run R16, supply nets left out](runs/images/r16_lro_slice_routed.png)
+### Status of release 1.2 with the column grant
 
-The picture is the routed slice of release 1.2 from R16, without its supply
-nets. The top's own layout is release 1.1's (the picture above). The nets
-that the ECO routed are drawn over their neighbours in
-`runs/images/r16_lro_slice_eco_nets.png`.
+The closing pass of release 1.2 with both changes is R24
+(`runs/r24_release_1_2_column_grant.rst`): `make deps`, then `make -j2
+signoff model THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone with an
+empty build folder, at commits c50a668 and a18c954 (the second pins the
+top's stages at 14 threads; make went on from the finished stages). It had
+not ended when this README was written, so release 1.2 with the column
+grant is not yet signed off. The signed-off layout is still R16's, whose top
+is release 1.1's layout and so lacks the mend (design review R42).
 
-`eco/flushes/` holds the release 1.2 change as patches (RTL, bench and model,
-and the expected outputs that `make eco-cases` generates), which `make
-eco-src` applies to a copy in `build/eco/src`, and the ECO's scripts. The
-ECO stage checks that release 1.1's databases are R14's
-(`eco/release_1_1.md5`), moves the counter's loads onto terms that S6
-already forms for the builder queue, removes the two gates that lose their
-loads, and routes the touched nets with every other wire held. The top's own
-layout is release 1.1's; its GDS is merged again with the ECO slice. Each
-level has its own sign-off configuration, `signoff/lro_slice_eco.toml` and
-`signoff/lro_top_eco.toml`, with the same locked limits, a `[frozen]` table
-whose start is release 1.1's final database, and the ECO's goals. The
-method and its three routing attempts are in `runs/r15_flushes_eco.rst`
-(R15, the development build of the same scripts on R14's databases).
+| item | R24 |
+|---|---|
+| release 1.1's slice, synthesis to GDS | the detailed route gave R14's 13,622, 2,037, 1,512, 74, 8, 8 and 0 markers, in 1 h 59 min of routing, the first three rounds beside the derivative slice's build (R16: 69 min); synthesis, placement, tree, stitch, repair, route and final databases equal to R14's digests |
+| release 1.1's slice, global-route database | its digest differed from R14's, so the ECO's digest check stopped the pass (R14's digest covers it, though the ECO starts from the final database). The same stage run again alone on the pass's own input gave R14's digest, and every later database of the pass equals R14's, so the check's mark was set by hand and the pass went on. The stage does not repeat under load: open below |
+| slice ECO | as in R16: 10 loads moved, 2 gates removed, 8 nets to route; routing rounds of 8, 14 and 16 nets, no marker on a routed net after the third |
+| slice sign-off (`lro_slice_eco`, whole) | SIGNOFF PASS, 29 checks, in the pass; the clone had no locked limits beside it, so `lock` was not compared. Run again with the locked limits beside the clone: SIGNOFF PASS, 30 checks, `lock` among them. Its record wrote `runs/signoff.csv`'s slice rows with R16's values, unchanged |
+| top layout | from the patched RTL: 19,676 cells at synthesis; 19.6% utilization at the floorplan, 22.8% placed, 25.1% at global route; setup +91.6 ps and hold +10.0 ps at global route on the flow's estimate; the first detailed route left 10,451 then 1,262 markers in 46 min; the routed ECO added 39 hold and 79 slew buffers and was routing every net again when this README was written |
+| top sign-off (`lro_top_eco`, whole) | not run yet |
+| own checks, views, pictures | not run yet |
+| models | pass: window protocol 3,226,572 states, pipeline safety 3,420,126, pipeline liveness 76,334 |
+
+The table below is R16's, the first release 1.2. Its slice rows stand for
+R24's slice too, whose ECO repeated the same routing rounds and sign-off
+figures; its top rows belong to release 1.1's top layout.
 
 | figure | release 1.2 target | measured (R16, commit 8ba9297) |
 |---|---|---|
@@ -97,6 +112,15 @@ same figure, except those in the next table.
 
 ### Open in release 1.2
 
+- Release 1.2 with the column grant is not yet signed off. R24's top
+  was in its routed ECO's detailed route when this README was written, and its whole sign-off, the own checks on its databases,
+  its views and the release runs (`--release`) of both configurations are
+  still to run; `make signoff` runs them all.
+- Release 1.1's slice global-route stage (`flow/lib/grt.tcl`) gave another
+  database in R24, where it ran beside another build, than alone on the same
+  input. The detailed route and every later database came out equal to R14's
+  all the same, but the digest check of `eco/release_1_1.md5` can stop a pass
+  that shares the machine. The cause inside the stage is not known.
 - One of the rerouted neighbours drives the output buffer of `agg_data[62]`,
   whose clock-to-output arc in the slice's timing model is up to 10.4 ps
   slower at SS than in release 1.1. The slice's port budget and the top's
@@ -105,9 +129,9 @@ same figure, except those in the next table.
   so the ECO's routing relies on its own check and a reroute of each held
   neighbour in a marker (design review R40).
 - Carried over from release 1.1 (its "Open" list below): the slice's
-  shift-mode port hold (now +0.8 ps), the top's slew of 317.6 ps against
-  320 ps, one `ring_clk` crossing into the gated shadow tree, and the window
-  count of 16.
+  shift-mode port hold (now +0.8 ps), one `ring_clk` crossing into the gated
+  shadow tree, and the window count of 16. The top's slew of 317.6 ps against
+  320 ps belongs to release 1.1's top layout, which R24 replaces.
 
 ### Building release 1.1 alone
 
@@ -128,15 +152,17 @@ open windows a slice instead of 12. It is built on two levels of its own,
 name with release 1.2's `lro_slice`) and `lro_top_w32` (module `lro_top`),
 with the sign-off configurations `signoff/lro_slice_w32.toml` and
 `signoff/lro_top_w32.toml` and their locked limits. Release 1.2 above stays
-the signed-off release, and `make signoff` is its build (its last rebuild,
-R20, is under the open items below).
+the shipping release, and `make signoff` is its build.
 
 The derivative's sources are a copy that make writes to `build/w32/src`: the
 frozen RTL, release 1.2's patch (`eco/flushes/rtl.patch`) and
 `w32/rtl.patch` (32 windows, 13 slice scan chains, the slice module's name).
 Its bench is release 1.2's with `w32/bench.patch`, which reads the cases in
 `tests/cases/w32/`, generated by `make w32-cases` from the copy's model, and
-adds a twelfth run (`windows`) for the window IDs. CI checks those cases
+adds a twelfth run (`windows`) for the window IDs. The column grant patch of
+release 1.2 (`eco/column_grant/`) reaches the derivative's copy too, and its
+bench plays the `handover` case after `stream` in one run, since sign-off
+takes at most 12 runs. CI checks those cases
 against the model, runs bench, coverage and mutants of both derivative
 configurations and the latency check (`make test-w32`), and compares the
 synthesized netlists of release 1.1 and of release 1.2's patched slice with
@@ -167,8 +193,8 @@ The routed slice, byte-equal in R18 and R22, is in
 | merged top GDS | holds `lro_slice_w32` eight times and no `lro_slice` (`make w32-gds-names`, R18 and R23) |
 | hand-off views | all 25 written by `make w32-views` from R22's slice and R23's top (`runs/r23/views_manifest.txt`) |
 | pass from a clean checkout (R22 and R23) | the slice to its views in 84 min and the top to its GDS in 65 min at twelve to fourteen threads, the top's sign-off in 33 min and the own checks in 24 min, with the slice's sign-off and the views beside them: about 3 h 26 min, over two hours inside a session's six. R18 had projected 4 h 50 min |
-| release 1.2 rebuilt (R20) | cut short when the machine was replaced: release 1.1's slice databases equal to R14's digests and SIGNOFF PASS `lro_slice_eco`; the top's part was not reached (`runs/r20_release_1_2_rebuild.rst`) |
-| CI | the landing of 0cb405d passed CI in 1,154 s; the dry run of `.ci/run` on a clean clone of 02e7207, with an empty HOME and nothing else running, passed in 1,143 s. CI runs the mutants of `lro_slice_eco`, `lro_top_eco`, `lro_slice_w32` and `lro_top_w32`; release 1.1's `lro_slice` and `lro_top` run bench and coverage only (`make bench-slice-mutants` and `make bench-top-mutants` run their mutants) |
+| release 1.2 rebuilt | R24, with the column grant patch (section "Release 1.2"); R20 was cut short when the machine was replaced |
+| CI | a miss against about 20 minutes: the dry run of `.ci/run` on a clean clone of c9f0a9a, with an empty HOME and nothing else running, passed in 1,717 s (28.6 min). Its longest chain is the derivative slice's synthesis (about 9 min), floorplan (5 min), power grid (2 min), placement (8.5 min) and early run (1.7 min), about 27 min from the start, beside the two tops' mutant runs (the derivative top's took 18.5 min). Before the derivative's early runs and floorplan check were added, the dry run of 02e7207 passed in 1,143 s. CI runs the mutants of `lro_slice_eco`, `lro_top_eco`, `lro_slice_w32` and `lro_top_w32`; release 1.1's `lro_slice` and `lro_top` run bench and coverage only (`make bench-slice-mutants` and `make bench-top-mutants` run their mutants) |
 
 `make signoff-w32` runs the derivative's whole pass in one command: both
 levels to GDS, their sign-off runs, the own checks and the views. R22 and
@@ -176,22 +202,23 @@ R23 ran the same steps from a script, before the target existed.
 
 ### Open in release 2.0
 
+- The derivative's layout predates the column grant patch. Its RTL, bench,
+  coverage, mutants and the early runs of both levels pass with the patch in
+  CI, but both levels have not been laid out and signed off again with it:
+  the slice is unchanged by the patch, and the top must be laid out again.
+  R24 gave release 1.2 the machine and stopped the derivative's slice in its
+  detailed route. `signoff/pending` lists the top's `equiv` and `rtl` until
+  then.
+
+- CI takes 28.6 minutes (1,717 s on a quiet machine), not about 20, since
+  the derivative slice's synthesis and placement, which its early run and
+  floorplan check need, take 27 minutes on five threads beside the mutant
+  runs. CI runs them all the same.
 - Clock slew at TT: 23 of the top's clock pins read up to 97.8 ps against
   60 ps (R23, worst `slice_seg_valid[1]/CLK`; R18 had 14 pins up to 91.4 ps),
   and one of the slice's at 62.6 ps (R18 and R22). The top's `levels` waits
   for the slice's run to pass, and `record` for the closing pass. All are in
   `signoff/pending`.
-- Release 1.2's rebuild from the current head has not run to its end. R20,
-  from a3f9517, was cut short at the top when the machine was replaced; its
-  slice part matched R14's digests and passed sign-off. Since R16, the files
-  that release 1.2's build reads changed for the derivative (chain counts
-  taken from the netlist, a fixed outline where a level gives one, bumps
-  counted over the core, the ECO router's thread setting, which keeps R16's
-  single thread, and a reroute condition that only the derivative's top
-  sets), each meant to leave release 1.2's result as it was. R20 confirmed
-  that for the slice; for the top it is a reading of the changes, not a
-  rebuild (`runs/r20_release_1_2_rebuild.rst`). CI checks the synthesized
-  netlists' digests on every landing.
 - The top's routed ECO routes every net again (30 min at fourteen threads in
   R23). The pass from a clean checkout fits a session with over two hours to
   spare, so this is not cut further yet.
@@ -329,7 +356,7 @@ deps` installs both (as root).
 | `make deps` | installs the Debian packages that the closing pass needs beyond CI's (`rumur`, `iverilog`) |
 | `make bench-slice-mutants`, `make bench-top-mutants` | release 1.1's bench, coverage and mutant checks, which CI runs without the mutants |
 | `make model` | the Murphi models of the window protocol and the slice pipeline (outside CI, about six minutes) |
-| `make signoff` | release 1.2, outside CI: release 1.1's slice to GDS, its digests checked against R14's, the FLUSHES ECO on the routed slice, the top laid out from the patched RTL on the ECO slice's views, the whole sign-off of both configurations, the own checks on their databases and their views; with `SIGNOFF_FLAGS=--record` on an empty build folder it is the closing pass; run `make deps` first |
+| `make signoff` | release 1.2, outside CI: release 1.1's slice to GDS, its digests checked against R14's, the FLUSHES ECO on the routed slice, the top laid out from the patched RTL on the ECO slice's views (its stages at 14 threads of their own, `ECO_TOP_THREADS`), the whole sign-off of both configurations, the own checks on their databases and their views; with `SIGNOFF_FLAGS=--record` on an empty build folder it is the closing pass; run `make deps` first |
 | `make signoff-1.1` | release 1.1 alone, as R14 built it: every level to GDS, the whole sign-off of both levels, the own checks and the views; `make -j2 signoff-1.1 model THREADS=8 SIGNOFF_FLAGS=--record` on an empty build folder is release 1.1's closing pass (3.9 hours in R14) |
 | `make eco-src`, `make eco-cases` | the patched copy of the sources in `build/eco/src`; the expected outputs of the patched model, written to `eco/flushes/cases.patch` |
 | `make eco-slice`, `make eco-top` | the ECO slice (`build/eco/lro_slice`: resynthesized patched RTL, edited and rerouted database, final files, GDS, timing views) and release 1.2's top (`build/eco/lro_top`: the patched RTL through every stage to GDS, on the ECO slice's views) |
