@@ -47,7 +47,7 @@ build/lro_top/reports/swaps.txt: build/lro_top/route_eco.odb flow/lib/swap.tcl
 build/lro_top/final.odb: build/lro_top/reports/swaps.txt
 lro_top_FINAL_ENV := SWAP_LIST=$(abspath build/lro_top/reports/swaps.txt)
 
-build/lro_top/route_eco.odb: build/lro_top/route.odb flow/lib/route_eco.tcl flow/lib/rename.tcl flow/lib/edits.tcl \
+build/lro_top/route_eco.odb: build/lro_top/route.odb flow/lib/route_eco.tcl flow/lib/clock_split.tcl flow/lib/rename.tcl flow/lib/edits.tcl \
     flow/lib/legalize.tcl flow/lro_top/scan_inputs.tcl
 	$(call run_stage,lro_top,route_eco,$(lro_top_ROUTE))
 

@@ -93,9 +93,9 @@ $(W32_SLICE_LEF): build/lro_slice_w32/place.odb flow/lib/lef.tcl
 	$(call run_stage,lro_slice_w32,lef)
 
 # the top's routed ECO and slew swaps, as the release's
-build/lro_top_w32/route_eco.odb: build/lro_top_w32/route.odb flow/lib/route_eco.tcl flow/lib/rename.tcl flow/lib/edits.tcl \
+build/lro_top_w32/route_eco.odb: build/lro_top_w32/route.odb flow/lib/route_eco.tcl flow/lib/clock_split.tcl flow/lib/rename.tcl flow/lib/edits.tcl \
     flow/lib/legalize.tcl flow/lro_top/scan_inputs.tcl
-	$(call run_stage,lro_top_w32,route_eco,$(lro_top_ROUTE) ROUTE_ECO_REROUTE=1)
+	$(call run_stage,lro_top_w32,route_eco,$(lro_top_ROUTE) ROUTE_ECO_REROUTE=1 $(TOP_LATE_FIXES))
 
 build/lro_top_w32/reports/swaps.txt: build/lro_top_w32/route_eco.odb flow/lib/swap.tcl
 	$(call run_stage,lro_top_w32,swap,FINAL_SOURCE=route_eco)

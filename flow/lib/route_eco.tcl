@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $flow_dir/lib/legalize.tcl
 source $flow_dir/lib/edits.tcl
+source $flow_dir/lib/clock_split.tcl
 source $flow_dir/lib/rename.tcl
 source $flow_dir/$level/scan_inputs.tcl
 
@@ -66,8 +67,19 @@ dict for {name entry} $targets {
   lappend plans [list $name $pin $slack $setup $count [pin_location $pin]]
 }
 
+# Release 1.2's and the derivative's tops set ROUTE_ECO_LATE_FIXES: a clock
+# leaf over the bound at the largest cell is split (split_clock_leaf), and a
+# slew buffer goes halfway between the driver and the slowest pin, since a
+# buffer at the driver left 323.7 ps at SS on a slice's ring input, a long
+# net between two slices (R24). Their sink bound is ECO_CLOCK_SINK_SLEW_PS:
+# R24's leaves read 65 to 68 ps at SS on sign-off's extraction for 61 to
+# 64.5 ps at TT, so 72 ps at SS did not hold them under 60 ps at TT.
+set late_fixes [env_or ROUTE_ECO_LATE_FIXES 0]
+set eco_clock_sink_slew_ps [env_or ECO_CLOCK_SINK_SLEW_PS $eco_clock_sink_slew_ps]
+
 # nets over the slew bound at any pin, each with a strong buffer at its driver
 set slew_nets {}
+set slew_pins {}
 foreach pin [get_pins -quiet -filter "direction == input" */*] {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   if {$slew <= $eco_slew_limit_ps} {
@@ -80,11 +92,13 @@ foreach pin [get_pins -quiet -filter "direction == input" */*] {
   set name [$net getName]
   if {![dict exists $slew_nets $name] || [dict get $slew_nets $name] < $slew} {
     dict set slew_nets $name $slew
+    dict set slew_pins $name [pin_location $pin]
   }
 }
 
 # clock leaves whose sinks see a slow slew
 set upsizes [slow_clock_leaves $eco_clock_sink_slew_ps 0]
+set splits [expr {$late_fixes ? [clock_leaves_at_top $eco_clock_sink_slew_ps] : {}}]
 
 # hold edits
 global_route -start_incremental
@@ -119,9 +133,15 @@ dict for {name slew} $slew_nets {
     lassign [$driver getAvgXY] ok x y
     set location [list [microns $x] [microns $y]]
   }
+  set far [dict get $slew_pins $name]
+  if {$late_fixes && [llength $location] == 2 && [llength $far] == 2} {
+    set location [list [expr {([lindex $location 0] + [lindex $far 0]) / 2.0}] \
+      [expr {([lindex $location 1] + [lindex $far 1]) / 2.0}]]
+  }
   insert_buffer -buffer_cell $slew_cell -net [get_nets [string map {\\ {}} $name]] -location $location \
     -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
-  puts $report [format "slew %-70s %7.1f ps: buffer at its driver" $name $slew]
+  puts $report [format "slew %-70s %7.1f ps: buffer at %s" $name $slew \
+    [expr {[llength $location] == 2 ? [format "%.1f %.1f um" {*}$location] : "its driver"}]]
   incr slew_buffers
 }
 
@@ -131,10 +151,19 @@ foreach {name bigger} $upsizes {
   puts $report "clock leaf $name -> $bigger"
 }
 set leaves [expr {[llength $upsizes] / 2}]
+set split_count 0
+foreach {name worst} $splits {
+  set moved [split_clock_leaf $name $split_count]
+  if {$moved} {
+    puts $report [format "clock leaf %s split, %.1f ps at its slowest sink: %d sinks to eco_clock_split_%d" \
+      $name $worst $moved $split_count]
+    incr split_count
+  }
+}
 
-puts $report "$hold_edits hold endpoints with $hold_buffers buffers, [llength $hold_skipped] left; $slew_buffers slew buffers; $leaves clock leaves resized"
+puts $report "$hold_edits hold endpoints with $hold_buffers buffers, [llength $hold_skipped] left; $slew_buffers slew buffers; $leaves clock leaves resized, $split_count split"
 close $report
-utl::info FLW 80 "route ECO: $hold_buffers hold buffers at $hold_edits endpoints, $slew_buffers slew buffers, $leaves clock leaves"
+utl::info FLW 80 "route ECO: $hold_buffers hold buffers at $hold_edits endpoints, $slew_buffers slew buffers, $leaves clock leaves, $split_count split"
 
 # place and route the changes
 set changed [legalize_changed $before]
