@@ -39,15 +39,17 @@ proc split_clock_leaf {name index} {
   set in_net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
   set out_net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
   set db_out [sta::sta_to_db_net $out_net]
-  lassign [[[sta::sta_to_db_inst $driver] getBBox] getBox] dx0 dy0 dx1 dy1
-  set dx [expr {($dx0 + $dx1) / 2}]
-  set dy [expr {($dy0 + $dy1) / 2}]
+  set box [[sta::sta_to_db_inst $driver] getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2}]
   set sinks {}
   foreach pin [get_pins -quiet -of_objects $out_net -filter "direction == input"] {
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] ok x y
     if {!$ok} {
-      lassign [[[$iterm getInst] getBBox] getBox] x y
+      set box [[$iterm getInst] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
     }
     lappend sinks [list $pin $x $y]
   }
