@@ -85,7 +85,7 @@ proc split_clock_leaf {name index} {
     disconnect_pin $out_net [lindex $sink 0]
     connect_pin $new_net [lindex $sink 0]
   }
-  set db_net [$block findNet $net_name]
+  set db_net [sta::sta_to_db_net $new_net]
   $db_net setSigType [$db_out getSigType]
   if {[$db_out getNonDefaultRule] ne "NULL"} {
     $db_net setNonDefaultRule [$db_out getNonDefaultRule]
