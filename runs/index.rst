@@ -281,16 +281,20 @@ at the corner given; a dash is a figure that the run did not reach.
      - 7,493 / 4,689
      - r22_w32_clean_pass.rst
    * - R24
-     - c50a668, a18c954
+     - c50a668, a18c954; fd8c0c2, f3eb93f, 534432d
      - release 1.2 with the column grant from a clean checkout: release 1.1's
        slice equal to R14's but for its global-route database, the slice ECO
-       as in R16 and SIGNOFF PASS ``lro_slice_eco``; top laid out again from the patched RTL through its first detailed route, its routed ECO (39 hold and 79 slew buffers) still routing
-     - +15.2 / +91.6 (global route)
+       as in R16 and SIGNOFF PASS ``lro_slice_eco`` (whole and release runs);
+       top laid out again from the patched RTL, SIGNOFF FAIL ``lro_top_eco``
+       after its first routed ECO on two slews (a clock sink at 63.6 ps at TT,
+       a slice ring input at 323.7 ps at SS); the routed ECO mended and run
+       again, not finished
+     - +15.2 / +119.5 (first routed ECO, sign-off)
      - 0 / 0
-     - slice +3.2 (ECO stage); top +10.0 (global route)
+     - slice +0.8; top +4.1 (first routed ECO, sign-off, FF)
      - none
-     - slice 0 markers; top 1,262 markers after the first route, which the ECO routes again
-     - 5,330 / 5,039 (global route)
+     - 0 markers in sign-off's routing and DRC checks, both levels
+     - 5,330 / 5,063 (first routed ECO)
      - r24_release_1_2_column_grant.rst
 
 The bench runs of the same commit (``signoff run ... --only lock,design,bench,coverage``)

@@ -136,42 +136,110 @@ finished stages.
    * - top: first detailed route (two rounds)
      - 4:22
      - 10,451 then 1,262 markers, in 46 minutes
-   * - top: routed ECO (``flow/lib/route_eco.tcl``, every net routed again)
-     - running
+   * - top: routed ECO (``flow/lib/route_eco.tcl``, every net routed
+       again), begun at 4:22 and lost with the session; begun again from the
+       saved first route at 5:18 in the next session
+     - 7:16
      - 39 hold buffers at 32 endpoints, 79 slew buffers, no clock leaf
-       resized; its detailed route was in its first round, at 0:10 of it,
-       when this record was written
+       resized (``clkbuf_1_0_2_ring_clk``, a BUFx24, read 73.3 ps at its
+       sinks and has no larger cell); rounds of 10,569, 1,221, 704, 11, 3, 3
+       and 6 markers, the last six on one net of the ECO's own checks
+       (``Recheck``) and none in sign-off's routing and DRC checks; 1 h 58
+       min, the first two rounds beside the derivative's slice build (below)
+   * - top: slew swaps, final stage, GDS
+     - 7:20
+     - one slew buffer (``eco_slew_755544``, 331.5 ps at
+       ``g_slice[6].u_slice/ring_in[15]``) to its SLVT twin; 25.3%
+       utilization of the core by the top's own cells
+   * - ``signoff run signoff/lro_slice_eco.toml -j 8 --record`` again
+       (``make signoff`` repeats it), and ``--release -j 4`` in a folder of
+       its own
+     - 5:52, 6:47
+     - SIGNOFF PASS, 30 checks (``lock`` among them); release run SIGNOFF
+       PASS, 31 checks (``runs/r24/lro_slice_eco_release.txt``)
+   * - ``signoff run signoff/lro_top_eco.toml -j 8 --record`` (whole)
+     - 8:27
+     - SIGNOFF FAIL, 29 passed; ``clocks`` failed on slew at TT (63.6 ps
+       at ``slice_seg_valid[6]/CLK`` against 60, 2 of 7,563 pins, in both
+       modes) and ``electrical`` on slew at SS (323.7 ps at
+       ``g_slice[6].u_slice/ring_in[15]`` against 320, one pin, in both
+       modes); every other check passed: setup +119.5 ps at SS, hold +4.1 ps
+       at FF, IR drop 1.436%, power 227.29 mW, no DRC marker
+       (``runs/r24/lro_top_eco_signoff_first.txt``). The top's release run,
+       started beside it, was stopped once the whole run had failed
+   * - top: routed ECO again with the late fixes (commits fd8c0c2, f3eb93f,
+       534432d), from the saved first route
+     - running
+     - 39 hold buffers at 32 endpoints, 79 slew buffers (those of the ring
+       inputs halfway between the two slices), one clock leaf resized and
+       three split; its detailed route was in its first round when this
+       record was written
+
+The top's two misses
+====================
+
+Both misses are long wires. The clock sinks over 60 ps at TT hang on
+BUFx24 leaves, the largest cell of the flow's clock upsizes, with 13 and 3
+sinks. The routed ECO judges clock sinks at SS against 72 ps, from R12's
+ratio of SS to TT slew of about 1.3; on R24's leaves, whose slew is mostly
+wire, sign-off read 65.1 to 67.9 ps at SS for 61.4 to 64.5 ps at TT, so the
+bound let them through, and at the largest cell the ECO could only warn
+(FLW-0075). The ring input ``ring_in[15]`` of slice 6 is driven by the
+``ring_out[15]`` of slice 2, across the spine; the ECO put its buffer at the
+driver, which left most of the wire behind it. A what-if run on sign-off's
+parasitics (``runs/r24/clock_slew_whatif.txt``) gave the four clock leaves
+their SLVT twins without new wiring: the sinks gained under 1.5 ps, not
+enough.
+
+The mend is in the routed ECO, for release 1.2's top and the derivative's
+(``ROUTE_ECO_LATE_FIXES`` in ``eco/eco.mk`` and ``w32/w32.mk``; release 1.1's
+top keeps its stage as released): a clock leaf over the bound at the largest
+cell gets a copy of its driver on the same input net, which takes the half
+of the sinks beyond the median along their wider spread
+(``flow/lib/clock_split.tcl``); a slew buffer goes halfway between the driver
+and the slowest pin; and the sink bound is 60 ps at SS, which the TT slew
+stays under. A trial session on the first route split the three leaves (1, 7
+and 7 sinks moved) before the stage ran.
 
 What was not run
 ================
 
-- The top's whole sign-off (``signoff run signoff/lro_top_eco.toml``), the
+- The top's whole sign-off of the second routed ECO, its release run, the
   own checks on the ECO databases (``make eco-own-checks``), the views
-  (``make eco-views``), the top's picture and the release runs
-  (``--release``) of both configurations had not run when this record was
-  written, since the top's routed ECO was still in its detailed route; its
-  final database, GDS and routed timing are not in this record either.
-  ``make signoff`` runs them all from the saved stages.
+  (``make eco-views``) and the pictures (``make eco-images``) had not run
+  when this record was written. They run from the saved stages in that
+  order; the sign-off of the first routed ECO above is the only top
+  sign-off of R24 so far.
+- The picture ``runs/images/r24_lro_top_first_eco_routed.png`` is of the
+  first routed ECO, which failed sign-off.
 - The slice ECO's databases were not compared byte for byte with R16's,
   whose digests were not kept. Its edit report, routing rounds, design
   slack and sign-off figures (``runs/signoff.csv``, rewritten by
   ``--record`` with the same values) are R16's.
-- The derivative was not laid out again with the column grant patch: its
-  slice's build beside the pass was stopped in its first detailed route.
-- CI's time was measured once, on a clean clone of c9f0a9a with nothing
-  else running: 1,717 s (``runs/r24/ci_dry_run.txt``), against about 20
-  minutes asked. The commits after it change the release pass's make rules
-  and documents only, which CI does not run.
+- The derivative was not laid out again with the column grant patch. Its
+  slice's detailed route (six threads) was started again beside the pass;
+  it is not finished.
+- CI's time was measured on a clean clone of c9f0a9a with nothing else
+  running: 1,717 s (``runs/r24/ci_dry_run.txt``), against about 20
+  minutes asked. CI of the landing at 29796d1 passed in 1,965 s.
 
 Stage times and the closing pass
 ================================
 
-By the time of this record the top's new run had taken 1 h 25 min from its
-floorplan, at 14 threads. The first route of two rounds took 46 minutes, and
-the routed ECO, which adds the hold and slew buffers and routes every net
-again, had taken 13 minutes more and was still in its first round, which
-took 17 minutes in the first route. Release 1.1's top, which R16 merged, was
-routed once in 44 minutes. On a quiet machine the whole pass would take about 1 h 25 min to release 1.1's
+The derivative slice's build ran beside the pass under ``nice -n 19`` in
+both sessions, and took about as much of the machine as the pass: each job
+was started with ``setsid``, and the kernel's automatic grouping by session
+shares the processor between sessions before it weighs their nice values.
+The first two rounds of the top's routed ECO begun at 5:18 took 35 and about 50
+minutes (17 and 27 in the first route, alone), with the derivative's router
+at over five cores. Setting that session's group to nice 19
+(``/proc/PID/autogroup``) gave the pass 14 cores again.
+
+The top's run took 1 h 25 min from its floorplan to the first route's end,
+at 14 threads; the first route of two rounds took 46 minutes, and the
+routed ECO, which adds the hold and slew buffers and routes every net again,
+1 h 58 min beside the derivative's build. Release 1.1's top, which R16
+merged, was routed once in 44 minutes. On a quiet machine the whole pass would take about 1 h 25 min to release 1.1's
 final slice (R16), 25 minutes for the slice ECO and its views, about 2 hours
 for the top to its GDS, 33 minutes for the top's sign-off and about 15 for
 the own checks, views and pictures: about 4 h 40 min, inside a session's

@@ -56,20 +56,26 @@ The closing pass of release 1.2 with both changes is R24
 (`runs/r24_release_1_2_column_grant.rst`): `make deps`, then `make -j2
 signoff model THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone with an
 empty build folder, at commits c50a668 and a18c954 (the second pins the
-top's stages at 14 threads; make went on from the finished stages). It had
-not ended when this README was written, so release 1.2 with the column
-grant is not yet signed off. The signed-off layout is still R16's, whose top
-is release 1.1's layout and so lacks the mend (design review R42).
+top's stages at 14 threads; make went on from the finished stages over two
+sessions). The slice passes. The top's first routed ECO failed sign-off on
+two slews, so release 1.2 with the column grant is not signed off. Commits
+fd8c0c2, f3eb93f and 534432d mend the routed ECO, and the top's routed ECO
+was running again from the saved first route when this README was written.
+The signed-off layout is still R16's, whose top is release 1.1's layout and
+so lacks the mend (design review R42).
+
+![Routed top of R24's first routed ECO, which failed sign-off on two slews: eight slices in two rows along the spine, supply nets left out](runs/images/r24_lro_top_first_eco_routed.png)
 
 | item | R24 |
 |---|---|
 | release 1.1's slice, synthesis to GDS | the detailed route gave R14's 13,622, 2,037, 1,512, 74, 8, 8 and 0 markers, in 1 h 59 min of routing, the first three rounds beside the derivative slice's build (R16: 69 min); synthesis, placement, tree, stitch, repair, route and final databases equal to R14's digests |
 | release 1.1's slice, global-route database | its digest differed from R14's, so the ECO's digest check stopped the pass (R14's digest covers it, though the ECO starts from the final database). The same stage run again alone on the pass's own input gave R14's digest, and every later database of the pass equals R14's, so the check's mark was set by hand and the pass went on. The stage does not repeat under load: open below |
 | slice ECO | as in R16: 10 loads moved, 2 gates removed, 8 nets to route; routing rounds of 8, 14 and 16 nets, no marker on a routed net after the third |
-| slice sign-off (`lro_slice_eco`, whole) | SIGNOFF PASS, 29 checks, in the pass; the clone had no locked limits beside it, so `lock` was not compared. Run again with the locked limits beside the clone: SIGNOFF PASS, 30 checks, `lock` among them. Its record wrote `runs/signoff.csv`'s slice rows with R16's values, unchanged |
-| top layout | from the patched RTL: 19,676 cells at synthesis; 19.6% utilization at the floorplan, 22.8% placed, 25.1% at global route; setup +91.6 ps and hold +10.0 ps at global route on the flow's estimate; the first detailed route left 10,451 then 1,262 markers in 46 min; the routed ECO added 39 hold and 79 slew buffers and was routing every net again when this README was written |
-| top sign-off (`lro_top_eco`, whole) | not run yet |
-| own checks, views, pictures | not run yet |
+| slice sign-off (`lro_slice_eco`) | whole run: SIGNOFF PASS, 30 checks with `lock` (run twice, beside the locked limits; the first run in the pass had none beside it and passed 29 with `lock` not applicable); release run (`--release`): SIGNOFF PASS, 31 checks. Its record wrote `runs/signoff.csv`'s slice rows with R16's values, unchanged |
+| top layout | from the patched RTL: 19,676 cells at synthesis; 19.6% utilization at the floorplan, 22.8% placed, 25.1% at global route, 25.3% routed; setup +91.6 ps and hold +10.0 ps at global route on the flow's estimate; the first detailed route left 10,451 then 1,262 markers in 46 min; the routed ECO added 39 hold and 79 slew buffers and routed every net again in 1 h 58 min |
+| top sign-off (`lro_top_eco`, whole), first routed ECO | SIGNOFF FAIL, 29 checks pass: `clocks` fails on slew at TT (63.6 ps against 60 at `slice_seg_valid[6]/CLK`, 2 of 7,563 clock pins) and `electrical` on slew at SS (323.7 ps against 320 at `g_slice[6].u_slice/ring_in[15]`, one pin), in both modes. Setup +119.5 ps at SS, hold +4.1 ps at FF, IR drop 1.436%, power 227.29 mW, DRC and routing clean (`runs/r24/lro_top_eco_signoff_first.txt`) |
+| top, second routed ECO | running from the saved first route, with the late fixes: the three BUFx24 clock leaves over the bound split, the ring inputs' slew buffers halfway between the slices, sink bound 60 ps at SS |
+| top sign-off of the second routed ECO, release runs of the top, own checks, views | not run yet |
 | models | pass: window protocol 3,226,572 states, pipeline safety 3,420,126, pipeline liveness 76,334 |
 
 The table below is R16's, the first release 1.2. Its slice rows stand for
@@ -112,10 +118,18 @@ same figure, except those in the next table.
 
 ### Open in release 1.2
 
-- Release 1.2 with the column grant is not yet signed off. R24's top
-  was in its routed ECO's detailed route when this README was written, and its whole sign-off, the own checks on its databases,
-  its views and the release runs (`--release`) of both configurations are
-  still to run; `make signoff` runs them all.
+- Release 1.2 with the column grant is not signed off. R24's top failed
+  sign-off on two slews after its first routed ECO: a clock sink at 63.6
+  ps against 60 ps at TT and a slice ring input at 323.7 ps against 320 ps
+  at SS, both long wires. The routed ECO now splits clock leaves at the
+  largest cell, puts slew buffers halfway along the net and bounds clock
+  sinks at 60 ps at SS (`flow/lib/clock_split.tcl`, `flow/lib/route_eco.tcl`).
+  Its second run, the top's sign-off, the own checks on the ECO databases,
+  the views and the top's release run are still to run: `make eco-top`,
+  then `make signoff-eco-lro_top`, `make eco-own-checks`, `make eco-views`
+  and `make eco-images`, and `signoff run signoff/lro_top_eco.toml
+  --release --out build/signoff_release/lro_top_eco` (the release runs are
+  not part of `make signoff`).
 - Release 1.1's slice global-route stage (`flow/lib/grt.tcl`) gave another
   database in R24, where it ran beside another build, than alone on the same
   input. The detailed route and every later database came out equal to R14's
@@ -206,17 +220,21 @@ R23 ran the same steps from a script, before the target existed.
   coverage, mutants and the early runs of both levels pass with the patch in
   CI, but both levels have not been laid out and signed off again with it:
   the slice is unchanged by the patch, and the top must be laid out again.
-  R24 gave release 1.2 the machine and stopped the derivative's slice in its
-  detailed route. `signoff/pending` lists the top's `equiv` and `rtl` until
+  The derivative slice's build (`make signoff-w32`, six threads) was
+  started again beside R24 and was in its detailed route when this README
+  was written. `signoff/pending` lists the top's `equiv` and `rtl` until
   then.
 
-- CI takes 28.6 minutes (1,717 s on a quiet machine), not about 20, since
+- CI takes 28.6 minutes (1,717 s on a quiet machine; CI of the landing at
+  29796d1 took 1,965 s), not about 20, since
   the derivative slice's synthesis and placement, which its early run and
   floorplan check need, take 27 minutes on five threads beside the mutant
   runs. CI runs them all the same.
 - Clock slew at TT: 23 of the top's clock pins read up to 97.8 ps against
   60 ps (R23, worst `slice_seg_valid[1]/CLK`; R18 had 14 pins up to 91.4 ps),
-  and one of the slice's at 62.6 ps (R18 and R22). The top's `levels` waits
+  and one of the slice's at 62.6 ps (R18 and R22). The top's routed ECO now
+  splits leaves at the largest cell and bounds sinks at 60 ps at SS, as
+  release 1.2's does (R24), which no derivative run has used yet. The top's `levels` waits
   for the slice's run to pass, and `record` for the closing pass. All are in
   `signoff/pending`.
 - The top's routed ECO routes every net again (30 min at fourteen threads in
