@@ -23,13 +23,16 @@ proc clock_leaves_at_top {limit_ps} {
   return $leaves
 }
 
-# Splits a clock leaf whose driver is already the largest cell: its sinks are
-# cut in two at the median along the axis of their wider spread, and the half
-# on the far side of the cut from the driver gets a copy of the driver on the
-# same input net, placed at that half's centre for the legalizer to move. Each
-# half then has about half the wire, and both drivers see the same input, so
-# the latency of either half moves by its shorter wire and the input net's
-# added load only. The new net takes the old one's signal type and
+# Splits a clock leaf whose driver is already the largest cell. The sink
+# farthest from the driver seeds a second group, and each sink joins the
+# nearer of that sink and the driver, so that a few sinks far off (R24: one
+# flop 80 um from a leaf whose twelve other sinks lay within 30 um) are
+# parted from the rest. The far group gets a copy of the driver on the same
+# input net, placed at the group's centre for the legalizer to move, so its
+# latency moves by the input net's longer wire and added load only. R24's
+# second routed ECO cut the sinks at the median instead: the near half went
+# to the copy, the far flop stayed on the old driver, and its slew rose from
+# 63.6 to 94.1 ps at TT. The new net takes the old one's signal type and
 # non-default rule. Returns the number of sinks moved, 0 for a leaf with
 # fewer than two sinks.
 proc split_clock_leaf {name index} {
@@ -51,24 +54,20 @@ proc split_clock_leaf {name index} {
       set x [$box xMin]
       set y [$box yMin]
     }
-    lappend sinks [list $pin $x $y]
+    lappend sinks [list $pin $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
   }
   if {[llength $sinks] < 2} {
     utl::warn FLW 77 "$name has [llength $sinks] sink and is not split"
     return 0
   }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  set low [lrange $sorted 0 [expr {$half - 1}]]
-  set high [lrange $sorted $half end]
-  set cut [lindex $sorted $half $axis]
-  set own [expr {$axis == 1 ? $dx : $dy}]
-  set moved [expr {$own < $cut ? $high : $low}]
+  lassign [lindex [lsort -integer -decreasing -index 3 $sinks] 0] far_pin far_x far_y
+  set moved {}
+  foreach sink $sinks {
+    lassign $sink pin x y own
+    if {abs($x - $far_x) + abs($y - $far_y) < $own} {
+      lappend moved $sink
+    }
+  }
   set sum_x 0
   set sum_y 0
   foreach sink $moved {
