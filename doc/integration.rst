@@ -40,8 +40,9 @@ and in R16 the top's own layout was release 1.1's. Release 1.2 also mends
 the top's column grant (doc/interface.rst, "DMA output"), which is top logic,
 so its top is laid out again from the patched RTL in R24
 (``runs/r24_release_1_2_column_grant.rst``), inside release 1.1's outline and
-with its ports, pin sides and bump map. R24's top failed its first
-sign-off on two slews and is being routed again, and its views are not
+with its ports, pin sides and bump map. R24's top failed sign-off on
+clock and pin slews after its first and second routed ECOs and is being
+routed again, and its views are not
 written yet. Until it passes, the signed-off views of release 1.2
 are those of R16 (``runs/r16_release.rst``), whose top lacks the mend; their
 manifest, with each file's digest, is ``runs/r16/views_manifest.txt``. The

@@ -287,8 +287,9 @@ at the corner given; a dash is a figure that the run did not reach.
        as in R16 and SIGNOFF PASS ``lro_slice_eco`` (whole and release runs);
        top laid out again from the patched RTL, SIGNOFF FAIL ``lro_top_eco``
        after its first routed ECO on two slews (a clock sink at 63.6 ps at TT,
-       a slice ring input at 323.7 ps at SS); the routed ECO mended and run
-       again, not finished
+       a slice ring input at 323.7 ps at SS); its second run mended the ring
+       input and failed clock slew again (94.1 ps at TT); the third, with
+       far flops parted from their leaves, not finished
      - +15.2 / +119.5 (first routed ECO, sign-off)
      - 0 / 0
      - slice +0.8; top +4.1 (first routed ECO, sign-off, FF)

@@ -168,12 +168,23 @@ finished stages.
        (``runs/r24/lro_top_eco_signoff_first.txt``). The top's release run,
        started beside it, was stopped once the whole run had failed
    * - top: routed ECO again with the late fixes (commits fd8c0c2, f3eb93f,
-       534432d), from the saved first route
-     - running
+       534432d), from the saved first route, begun at 8:27
+     - 9:45
      - 39 hold buffers at 32 endpoints, 79 slew buffers (those of the ring
        inputs halfway between the two slices), one clock leaf resized and
-       three split; its detailed route was in its first round when this
-       record was written
+       three split (1, 7 and 7 sinks moved); rounds down to 0 markers in 1 h
+       9 min of routing; no slew swap was needed at the final stage
+       (``runs/r24/route_eco_second.txt``)
+   * - ``signoff run signoff/lro_top_eco.toml -j 8 --record`` on it
+     - running at 10:44
+     - 27 checks passed, ``electrical`` among them (the ring input is
+       mended); ``clocks`` failed again on slew at TT. Its DRC check and
+       verdict had not been printed when this record was written
+       (``runs/r24/lro_top_eco_signoff_second.txt``)
+   * - top: routed ECO a third time (commit 5d1a6ca), from the saved first
+       route, begun at 10:30
+     - running
+     - the split now parts each far flop from its leaf (below)
 
 The top's two misses
 ====================
@@ -201,15 +212,26 @@ and the slowest pin; and the sink bound is 60 ps at SS, which the TT slew
 stays under. A trial session on the first route split the three leaves (1, 7
 and 7 sinks moved) before the stage ran.
 
+That split was wrong for these leaves. Each of the two slow flops,
+``slice_seg_valid[2]`` and ``slice_seg_valid[6]``, lies about 80 um from
+its leaf driver, whose other sinks lie within 30 um of it
+(``runs/r24/clock_split_second.txt``). The cut at the median moved seven
+near sinks to the copy and left the far flop on the old driver, and
+``slice_seg_valid[2]/CLK`` rose from 63.6 to 94.1 ps at TT. Commit 5d1a6ca
+seeds the copy's group with the sink farthest from the driver and gives each
+sink to the nearer seed; on the first route the trial session then gave each
+far flop a copy of its own beside it (1 sink moved at each of the three
+leaves). The third routed ECO runs with it.
+
 What was not run
 ================
 
-- The top's whole sign-off of the second routed ECO, its release run, the
-  own checks on the ECO databases (``make eco-own-checks``), the views
-  (``make eco-views``) and the pictures (``make eco-images``) had not run
-  when this record was written. They run from the saved stages in that
-  order; the sign-off of the first routed ECO above is the only top
-  sign-off of R24 so far.
+- The third routed ECO, its final stage and GDS, the top's whole sign-off
+  on it, its release run, the own checks on the ECO databases (``make
+  eco-own-checks``), the views (``make eco-views``) and the pictures
+  (``make eco-images``) had not run when this record was written. They run
+  from the saved stages in that order. The whole sign-off of the second
+  routed ECO was in its DRC check.
 - The picture ``runs/images/r24_lro_top_first_eco_routed.png`` is of the
   first routed ECO, which failed sign-off.
 - The slice ECO's databases were not compared byte for byte with R16's,

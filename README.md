@@ -59,8 +59,10 @@ empty build folder, at commits c50a668 and a18c954 (the second pins the
 top's stages at 14 threads; make went on from the finished stages over two
 sessions). The slice passes. The top's first routed ECO failed sign-off on
 two slews, so release 1.2 with the column grant is not signed off. Commits
-fd8c0c2, f3eb93f and 534432d mend the routed ECO, and the top's routed ECO
-was running again from the saved first route when this README was written.
+fd8c0c2, f3eb93f and 534432d mend the routed ECO: its second run mended the
+slice ring input but not the clock sinks, and commit 5d1a6ca mends how a
+clock leaf is split. The top's third routed ECO was running from the saved
+first route when this README was written.
 The signed-off layout is still R16's, whose top is release 1.1's layout and
 so lacks the mend (design review R42).
 
@@ -74,8 +76,10 @@ so lacks the mend (design review R42).
 | slice sign-off (`lro_slice_eco`) | whole run: SIGNOFF PASS, 30 checks with `lock` (run twice, beside the locked limits; the first run in the pass had none beside it and passed 29 with `lock` not applicable); release run (`--release`): SIGNOFF PASS, 31 checks. Its record wrote `runs/signoff.csv`'s slice rows with R16's values, unchanged |
 | top layout | from the patched RTL: 19,676 cells at synthesis; 19.6% utilization at the floorplan, 22.8% placed, 25.1% at global route, 25.3% routed; setup +91.6 ps and hold +10.0 ps at global route on the flow's estimate; the first detailed route left 10,451 then 1,262 markers in 46 min; the routed ECO added 39 hold and 79 slew buffers and routed every net again in 1 h 58 min |
 | top sign-off (`lro_top_eco`, whole), first routed ECO | SIGNOFF FAIL, 29 checks pass: `clocks` fails on slew at TT (63.6 ps against 60 at `slice_seg_valid[6]/CLK`, 2 of 7,563 clock pins) and `electrical` on slew at SS (323.7 ps against 320 at `g_slice[6].u_slice/ring_in[15]`, one pin), in both modes. Setup +119.5 ps at SS, hold +4.1 ps at FF, IR drop 1.436%, power 227.29 mW, DRC and routing clean (`runs/r24/lro_top_eco_signoff_first.txt`) |
-| top, second routed ECO | running from the saved first route, with the late fixes: the three BUFx24 clock leaves over the bound split, the ring inputs' slew buffers halfway between the slices, sink bound 60 ps at SS |
-| top sign-off of the second routed ECO, release runs of the top, own checks, views | not run yet |
+| top, second routed ECO | from the saved first route, with the late fixes: three BUFx24 clock leaves split at the median of their sinks, the ring inputs' slew buffers halfway between the slices, sink bound 60 ps at SS; routed to 0 markers in 1 h 9 min |
+| top sign-off (`lro_top_eco`, whole), second routed ECO | 27 checks passed, `electrical` among them; `clocks` failed again: the median split left each far flop (`slice_seg_valid[2]` and `[6]`, 80 um from their leaf drivers) on the old driver, and `slice_seg_valid[2]/CLK` read 94.1 ps at TT. Its DRC check had not ended when this README was written (`runs/r24/lro_top_eco_signoff_second.txt`) |
+| top, third routed ECO | running: each far flop gets a copy of its leaf driver beside it (commit 5d1a6ca) |
+| top sign-off of the third routed ECO, release runs of the top, own checks, views | not run yet |
 | models | pass: window protocol 3,226,572 states, pipeline safety 3,420,126, pipeline liveness 76,334 |
 
 The table below is R16's, the first release 1.2. Its slice rows stand for
@@ -124,7 +128,9 @@ same figure, except those in the next table.
   at SS, both long wires. The routed ECO now splits clock leaves at the
   largest cell, puts slew buffers halfway along the net and bounds clock
   sinks at 60 ps at SS (`flow/lib/clock_split.tcl`, `flow/lib/route_eco.tcl`).
-  Its second run, the top's sign-off, the own checks on the ECO databases,
+  Its second run mended the ring input and failed the clock slew again
+  (94.1 ps), since its split left the far flop on the old driver; the third
+  run parts the far flops. That run, the top's sign-off, the own checks on the ECO databases,
   the views and the top's release run are still to run: `make eco-top`,
   then `make signoff-eco-lro_top`, `make eco-own-checks`, `make eco-views`
   and `make eco-images`, and `signoff run signoff/lro_top_eco.toml
