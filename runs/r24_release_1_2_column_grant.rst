@@ -176,10 +176,11 @@ finished stages.
        9 min of routing; no slew swap was needed at the final stage
        (``runs/r24/route_eco_second.txt``)
    * - ``signoff run signoff/lro_top_eco.toml -j 8 --record`` on it
-     - running at 10:44
-     - 27 checks passed, ``electrical`` among them (the ring input is
-       mended); ``clocks`` failed again on slew at TT. Its DRC check and
-       verdict had not been printed when this record was written
+     - 10:53
+     - SIGNOFF FAIL, 30 passed, ``electrical`` among them (the ring input is
+       mended); ``clocks`` failed again on slew at TT, 94.1 ps at
+       ``slice_seg_valid[2]/CLK``, 1 of 7,563 pins, in both modes. Setup
+       +123.9 ps at SS, hold +6.1 ps, IR drop 1.436%, no DRC marker
        (``runs/r24/lro_top_eco_signoff_second.txt``)
    * - top: routed ECO a third time (commit 5d1a6ca), from the saved first
        route, begun at 10:30
@@ -230,8 +231,7 @@ What was not run
   on it, its release run, the own checks on the ECO databases (``make
   eco-own-checks``), the views (``make eco-views``) and the pictures
   (``make eco-images``) had not run when this record was written. They run
-  from the saved stages in that order. The whole sign-off of the second
-  routed ECO was in its DRC check.
+  from the saved stages in that order.
 - The picture ``runs/images/r24_lro_top_first_eco_routed.png`` is of the
   first routed ECO, which failed sign-off.
 - The slice ECO's databases were not compared byte for byte with R16's,

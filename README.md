@@ -77,7 +77,7 @@ so lacks the mend (design review R42).
 | top layout | from the patched RTL: 19,676 cells at synthesis; 19.6% utilization at the floorplan, 22.8% placed, 25.1% at global route, 25.3% routed; setup +91.6 ps and hold +10.0 ps at global route on the flow's estimate; the first detailed route left 10,451 then 1,262 markers in 46 min; the routed ECO added 39 hold and 79 slew buffers and routed every net again in 1 h 58 min |
 | top sign-off (`lro_top_eco`, whole), first routed ECO | SIGNOFF FAIL, 29 checks pass: `clocks` fails on slew at TT (63.6 ps against 60 at `slice_seg_valid[6]/CLK`, 2 of 7,563 clock pins) and `electrical` on slew at SS (323.7 ps against 320 at `g_slice[6].u_slice/ring_in[15]`, one pin), in both modes. Setup +119.5 ps at SS, hold +4.1 ps at FF, IR drop 1.436%, power 227.29 mW, DRC and routing clean (`runs/r24/lro_top_eco_signoff_first.txt`) |
 | top, second routed ECO | from the saved first route, with the late fixes: three BUFx24 clock leaves split at the median of their sinks, the ring inputs' slew buffers halfway between the slices, sink bound 60 ps at SS; routed to 0 markers in 1 h 9 min |
-| top sign-off (`lro_top_eco`, whole), second routed ECO | 27 checks passed, `electrical` among them; `clocks` failed again: the median split left each far flop (`slice_seg_valid[2]` and `[6]`, 80 um from their leaf drivers) on the old driver, and `slice_seg_valid[2]/CLK` read 94.1 ps at TT. Its DRC check had not ended when this README was written (`runs/r24/lro_top_eco_signoff_second.txt`) |
+| top sign-off (`lro_top_eco`, whole), second routed ECO | SIGNOFF FAIL, 30 checks pass, `electrical` among them; `clocks` failed again: the median split left each far flop (`slice_seg_valid[2]` and `[6]`, 80 um from their leaf drivers) on the old driver, and `slice_seg_valid[2]/CLK` read 94.1 ps at TT (1 of 7,563 pins). Setup +123.9 ps at SS, hold +6.1 ps, IR drop 1.436%, DRC clean (`runs/r24/lro_top_eco_signoff_second.txt`) |
 | top, third routed ECO | running: each far flop gets a copy of its leaf driver beside it (commit 5d1a6ca) |
 | top sign-off of the third routed ECO, release runs of the top, own checks, views | not run yet |
 | models | pass: window protocol 3,226,572 states, pipeline safety 3,420,126, pipeline liveness 76,334 |
