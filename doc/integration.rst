@@ -38,24 +38,19 @@ added apart from two filler cells in their sites, and 16 nets were routed
 again. The clock tree, the pins, the outline and the grid are release 1.1's,
 and in R16 the top's own layout was release 1.1's. Release 1.2 also mends
 the top's column grant (doc/interface.rst, "DMA output"), which is top logic,
-so its top is laid out again from the patched RTL in R24
-(``runs/r24_release_1_2_column_grant.rst``), inside release 1.1's outline and
-with its ports, pin sides and bump map. R24's top failed sign-off on
-clock and pin slews after its first and second routed ECOs and is being
-routed again, and its views are not
-written yet. Until it passes, the signed-off views of release 1.2
-are those of R16 (``runs/r16_release.rst``), whose top lacks the mend; their
-manifest, with each file's digest, is ``runs/r16/views_manifest.txt``. The
-top's netlist, parasitics, constraints, timing models, scan description and
-GDS change with R24; whether its abstract and the slice's views stay R16's
-is for R24's view manifest to show. The comparison below
-was made in R15, the development build of the ECO on release 1.1's
-databases, whose views equal R16's by digest except for the SPEF files'
-date line, the GDS files' time stamps and the order of two SRAMs' derate
-lines in the slice's SDC files.
+so its top is laid out again from the patched RTL, inside release 1.1's
+outline and with its ports, pin sides and bump map. The layout of release
+1.2 is that of run R25 (``runs/r25_release_1_2_closing.rst``, "R25 Release
+1.2 with the column grant: the closing pass"): the ECO slice as in R16
+(``runs/r16_release.rst``) and the new top. The top's reasons are recorded
+in R24 (``runs/r24_release_1_2_column_grant.rst``). R25's view manifest,
+with each file's digest, is ``runs/r25/views_manifest.txt``.
 
 ``make eco-views`` writes the views of release 1.2 into ``build/eco/views/``.
-Against release 1.1's views (R14), R16's compare as follows.
+Against release 1.1's views (R14), R25's compare as follows. The slice's
+figures were compared in R15, the development build of the ECO on release
+1.1's databases; R25's slice netlist, timing models, abstract and scan
+description have R16's digests.
 
 .. list-table:: Views of release 1.2 against release 1.1
    :header-rows: 1
@@ -64,28 +59,33 @@ Against release 1.1's views (R14), R16's compare as follows.
    * - view
      - against release 1.1
    * - ``lro_slice.lef``, ``lro_top.lef``, ``lro_slice_scan.json``,
-       ``lro_top_scan.json``, ``bumps.png``
-     - the same files
-   * - ``lro_top.v``, ``lro_top_*.spef``, ``lro_top_func.sdc``,
-       ``lro_top_shift.sdc``
-     - the same files, since the top's own layout is unchanged
+       ``bumps.png``
+     - the same files: the outlines, pins, slice chains and bump map are
+       unchanged
    * - ``lro_slice.v``, ``lro_slice_*.spef``, ``lro_slice.gds``
-     - new: the ECO's netlist, wiring and layout
-   * - ``lro_slice_*.lib``, ``lro_top_*.lib``
-     - new: the slice's clock-to-output arc of ``agg_data[62]`` is up to
-       10.4 ps slower at SS (8.8 ps at the next load), because the ECO routed
-       that output's net again, and every other value moves by less than
-       1 ps; the slice's area is smaller by the two removed gates, and the
-       top's values move by less than 1 ps
+     - new: the ECO's netlist, wiring and layout. R25's slice GDS, SPEF and
+       SDC files differ from R16's by digest; R16's files are not kept, so
+       their content was not compared. R15 found such files of two builds
+       of the same slice to differ in the GDS time stamps, the SPEF date
+       line and the order of two SRAMs' derate lines in the SDC
+   * - ``lro_slice_*.lib``
+     - new: the clock-to-output arc of ``agg_data[62]`` is up to 10.4 ps
+       slower at SS (8.8 ps at the next load), because the ECO routed that
+       output's net again, and every other value moves by less than 1 ps;
+       the slice's area is smaller by the two removed gates
    * - ``lro_slice_func.sdc``, ``lro_slice_shift.sdc``
      - the same constraints; two timing-derate lines of one SRAM are written
        in another order
-   * - ``lro_top.gds``
-     - new: the same top layout merged with the ECO slice
+   * - ``lro_top.v``, ``lro_top_*.spef``, ``lro_top_*.lib``,
+       ``lro_top_func.sdc``, ``lro_top_shift.sdc``, ``lro_top.gds``
+     - new: the top laid out again with the column grant (19,676 cells at
+       synthesis against 16,862)
+   * - ``lro_top_scan.json``
+     - new: the same 104 chains, 96 of them through the slices, with 7,559
+       of the top's own flops against 6,515
 
-Chip integration therefore takes again the slice's GDS, netlist, parasitics
-and timing models, the top's GDS and timing models, and can keep every
-abstract, pin placement, scan description and the top's netlist.
+Chip integration therefore takes again every view but the two abstracts,
+the slice's scan description and the bump picture.
 
 32-window derivative
 ====================

@@ -289,7 +289,7 @@ at the corner given; a dash is a figure that the run did not reach.
        after its first routed ECO on two slews (a clock sink at 63.6 ps at TT,
        a slice ring input at 323.7 ps at SS); its second run mended the ring
        input and failed clock slew again (94.1 ps at TT); the third, with
-       far flops parted from their leaves, not finished
+       far flops parted from their leaves, was lost with the machine (R25)
      - +15.2 / +119.5 (first routed ECO, sign-off)
      - 0 / 0
      - slice +0.8; top +4.1 (first routed ECO, sign-off, FF)
@@ -297,6 +297,21 @@ at the corner given; a dash is a figure that the run did not reach.
      - 0 markers in sign-off's routing and DRC checks, both levels
      - 5,330 / 5,063 (first routed ECO)
      - r24_release_1_2_column_grant.rst
+   * - R25
+     - 55c9200, 73f519f
+     - release 1.2 with the column grant from a clean clone on a new
+       machine: release 1.1's slice equal to R14's by every digest, the
+       slice ECO as in R16, the top laid out again with the routed ECO's
+       late fixes (each far flop beside a copy of its clock leaf); SIGNOFF
+       PASS ``lro_slice_eco`` and ``lro_top_eco``, whole and release runs;
+       own checks pass; 25 views
+     - +15.2 / +122.4
+     - 0 / 0
+     - slice +0.8 (shift, FF); top +6.2 at FF (sign-off); flat +4.8 at FF
+     - none
+     - 0 markers after the routed ECO; sign-off DRC passes, both levels
+     - 5,330 / 5,064
+     - r25_release_1_2_closing.rst
 
 The bench runs of the same commit (``signoff run ... --only lock,design,bench,coverage``)
 passed at both levels, with ``bench_accept_pct`` 100 and line and branch coverage
@@ -306,6 +321,7 @@ R05 (``r05_own_checks.rst``) records the project's own checks failing once on ba
 inputs.
 
 ``runs/signoff.csv`` holds the main figures of both levels of R14's closing pass
-(release 1.1) and of both ECO configurations from R15's whole runs, which
-R16's whole runs, the closing pass of release 1.2, wrote again with the same
-values, and is written by ``signoff run signoff/NAME.toml --record``, not by hand. Release 1.0's figures (R12) are in the same file at commit 3a61886.
+(release 1.1); of the ECO slice from R15's whole run, which R16's and R25's
+wrote again with the same values; of release 1.2's top from R25's whole run,
+the closing pass of release 1.2 with the column grant. It is written by ``signoff run
+signoff/NAME.toml --record``, not by hand. Release 1.0's figures (R12) are in the same file at commit 3a61886.

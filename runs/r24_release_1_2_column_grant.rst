@@ -184,8 +184,10 @@ finished stages.
        (``runs/r24/lro_top_eco_signoff_second.txt``)
    * - top: routed ECO a third time (commit 5d1a6ca), from the saved first
        route, begun at 10:30
-     - running
-     - the split now parts each far flop from its leaf (below)
+     - lost
+     - the split parts each far flop from its leaf (below); the run was lost
+       with the build folder when the machine was replaced, and R25 ran the
+       whole pass again from a clean clone
 
 The top's two misses
 ====================
@@ -230,8 +232,8 @@ What was not run
 - The third routed ECO, its final stage and GDS, the top's whole sign-off
   on it, its release run, the own checks on the ECO databases (``make
   eco-own-checks``), the views (``make eco-views``) and the pictures
-  (``make eco-images``) had not run when this record was written. They run
-  from the saved stages in that order.
+  (``make eco-images``) did not finish in R24: the build folder was lost
+  with the machine. R25 (``runs/r25_release_1_2_closing.rst``) ran them.
 - The picture ``runs/images/r24_lro_top_first_eco_routed.png`` is of the
   first routed ECO, which failed sign-off.
 - The slice ECO's databases were not compared byte for byte with R16's,

@@ -58,16 +58,16 @@ lro_top_eco,bench_cycles,18466
 lro_top_eco,bench_latency_cycles,25
 lro_top_eco,bench_offer_cycles,4096
 lro_top_eco,bench_stream_stall_cycles,32
-lro_top_eco,cell_area_um2,4332.32
+lro_top_eco,cell_area_um2,5063.94
 lro_top_eco,core_area_um2,127796
 lro_top_eco,die_area_um2,131276
 lro_top_eco,excepted_endpoints,902
 lro_top_eco,exceptions,21
-lro_top_eco,hold_slack_ns,0.007565
+lro_top_eco,hold_slack_ns,0.006225
 lro_top_eco,max_delays_ns,1.25
 lro_top_eco,period_ns,1.25
-lro_top_eco,power_mw,227.256
-lro_top_eco,setup_slack_ns,0.097967
-lro_top_eco,synth_cells,16862
-lro_top_eco,timed_endpoints,29110
-lro_top_eco,wire_length_um,424855
+lro_top_eco,power_mw,227.306
+lro_top_eco,setup_slack_ns,0.122444
+lro_top_eco,synth_cells,19676
+lro_top_eco,timed_endpoints,33294
+lro_top_eco,wire_length_um,446696

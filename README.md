@@ -8,13 +8,14 @@ two per 256-bit beat. It is implemented in ASAP7 at 800 MHz on two levels, `lro_
 and eight copies of the hardened `lro_slice`, each slice with its own flow cache,
 window-state macro and slot banks.
 
-![Routed top of run R14: eight slices in two rows along the spine, supply nets left out](runs/images/r14_lro_top_routed.png)
+![Routed top of run R25, release 1.2: eight slices in two rows along the spine, supply nets left out](runs/images/r25_lro_top_routed.png)
 
-The picture is the routed top of run R14, the closing pass of release 1.1,
+The picture is the routed top of run R25, the closing pass of release 1.2,
 without its supply nets: eight slices in two rows of four, with the dispatch
-spine and the merge chain between them. The routed slice of the same pass is
-in `runs/images/r14_lro_slice_routed.png`. Release 1.2's new top layout (R24,
-below) is built from the same floorplan scripts, outline and bump map.
+spine and the merge chain between them. Its floorplan scripts, outline and
+bump map are release 1.1's. Release 1.1's routed top and slice, of its
+closing pass R14, are in `runs/images/r14_lro_top_routed.png` and
+`runs/images/r14_lro_slice_routed.png`.
 
 ## Release 1.2
 
@@ -52,39 +53,34 @@ the build or of CI. It runs at commit 056eafe, the last at which release
 
 ### Status of release 1.2 with the column grant
 
-The closing pass of release 1.2 with both changes is R24
-(`runs/r24_release_1_2_column_grant.rst`): `make deps`, then `make -j2
-signoff model THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone with an
-empty build folder, at commits c50a668 and a18c954 (the second pins the
-top's stages at 14 threads; make went on from the finished stages over two
-sessions). The slice passes. The top's first routed ECO failed sign-off on
-two slews, so release 1.2 with the column grant is not signed off. Commits
-fd8c0c2, f3eb93f and 534432d mend the routed ECO: its second run mended the
-slice ring input but not the clock sinks, and commit 5d1a6ca mends how a
-clock leaf is split. The top's third routed ECO was running from the saved
-first route when this README was written.
-The signed-off layout is still R16's, whose top is release 1.1's layout and
-so lacks the mend (design review R42).
+Release 1.2 with both changes is signed off at both levels. Its closing
+pass is R25 (`runs/r25_release_1_2_closing.rst`): `make deps`, then `make
+-j2 signoff model THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone of
+commit 55c9200 with an empty build folder, then, after commit 73f519f mended
+the top's measurement, `make eco-own-checks`, `make eco-views eco-images`
+and the release runs of both levels. Figures here are R25's, at commit
+55c9200 for the layout and sign-off and 73f519f for the own checks and
+views. R24 (`runs/r24_release_1_2_column_grant.rst`) laid the top out from
+the patched RTL first and failed sign-off on clock and signal slew; the
+routed ECO's late fixes (commits fd8c0c2, f3eb93f, 534432d and 5d1a6ca)
+mend both, and R25 is the first pass with all of them.
 
-![Routed top of R24's first routed ECO, which failed sign-off on two slews: eight slices in two rows along the spine, supply nets left out](runs/images/r24_lro_top_first_eco_routed.png)
-
-| item | R24 |
+| item | R25 |
 |---|---|
-| release 1.1's slice, synthesis to GDS | the detailed route gave R14's 13,622, 2,037, 1,512, 74, 8, 8 and 0 markers, in 1 h 59 min of routing, the first three rounds beside the derivative slice's build (R16: 69 min); synthesis, placement, tree, stitch, repair, route and final databases equal to R14's digests |
-| release 1.1's slice, global-route database | its digest differed from R14's, so the ECO's digest check stopped the pass (R14's digest covers it, though the ECO starts from the final database). The same stage run again alone on the pass's own input gave R14's digest, and every later database of the pass equals R14's, so the check's mark was set by hand and the pass went on. The stage does not repeat under load: open below |
-| slice ECO | as in R16: 10 loads moved, 2 gates removed, 8 nets to route; routing rounds of 8, 14 and 16 nets, no marker on a routed net after the third |
-| slice sign-off (`lro_slice_eco`) | whole run: SIGNOFF PASS, 30 checks with `lock` (run twice, beside the locked limits; the first run in the pass had none beside it and passed 29 with `lock` not applicable); release run (`--release`): SIGNOFF PASS, 31 checks. Its record wrote `runs/signoff.csv`'s slice rows with R16's values, unchanged |
-| top layout | from the patched RTL: 19,676 cells at synthesis; 19.6% utilization at the floorplan, 22.8% placed, 25.1% at global route, 25.3% routed; setup +91.6 ps and hold +10.0 ps at global route on the flow's estimate; the first detailed route left 10,451 then 1,262 markers in 46 min; the routed ECO added 39 hold and 79 slew buffers and routed every net again in 1 h 58 min |
-| top sign-off (`lro_top_eco`, whole), first routed ECO | SIGNOFF FAIL, 29 checks pass: `clocks` fails on slew at TT (63.6 ps against 60 at `slice_seg_valid[6]/CLK`, 2 of 7,563 clock pins) and `electrical` on slew at SS (323.7 ps against 320 at `g_slice[6].u_slice/ring_in[15]`, one pin), in both modes. Setup +119.5 ps at SS, hold +4.1 ps at FF, IR drop 1.436%, power 227.29 mW, DRC and routing clean (`runs/r24/lro_top_eco_signoff_first.txt`) |
-| top, second routed ECO | from the saved first route, with the late fixes: three BUFx24 clock leaves split at the median of their sinks, the ring inputs' slew buffers halfway between the slices, sink bound 60 ps at SS; routed to 0 markers in 1 h 9 min |
-| top sign-off (`lro_top_eco`, whole), second routed ECO | SIGNOFF FAIL, 30 checks pass, `electrical` among them; `clocks` failed again: the median split left each far flop (`slice_seg_valid[2]` and `[6]`, 80 um from their leaf drivers) on the old driver, and `slice_seg_valid[2]/CLK` read 94.1 ps at TT (1 of 7,563 pins). Setup +123.9 ps at SS, hold +6.1 ps, IR drop 1.436%, DRC clean (`runs/r24/lro_top_eco_signoff_second.txt`) |
-| top, third routed ECO | running: each far flop gets a copy of its leaf driver beside it (commit 5d1a6ca) |
-| top sign-off of the third routed ECO, release runs of the top, own checks, views | not run yet |
+| release 1.1's slice, synthesis to GDS | every database equal to R14's digests (`eco/release_1_1.md5`, all ten), the global-route database too, run alone; detailed route 13,622 to 0 markers in 47.5 min |
+| slice ECO | as in R16 and R24: 10 loads moved, 2 gates removed, 8 nets to route; routing rounds of 8, 14 and 16 nets, no marker on a routed net after the third |
+| slice sign-off (`lro_slice_eco`) | whole run: SIGNOFF PASS, 30 checks with `lock`; release run: SIGNOFF PASS, 31 checks, `record` 20 of 20. Setup +15.2 ps at SS, hold +0.8 ps at FF (shift, `scan_in[9]`; func +4.8), as in R16 |
+| top layout | from the patched RTL: 19,676 cells at synthesis; 19.6% utilization at the floorplan, 22.8% placed, 25.1% at global route, 25.3% routed; first detailed route 10,451 then 1,262 markers; the routed ECO added 39 hold and 79 slew buffers, resized one clock leaf, split three BUFx24 leaves so that each far flop sits beside a copy of its driver, and routed every net again to 0 markers |
+| top sign-off (`lro_top_eco`) | whole run: SIGNOFF PASS, 31 checks (`runs/r25/lro_top_eco_signoff.txt`); release run: SIGNOFF PASS, 32 checks, `record` 20 of 20 (`runs/r25/lro_top_eco_release.txt`). Clock slew at most 58.73 ps at TT (0 of 7,563 pins over 60), signal slew at most 276.6 ps at SS, setup +122.4 ps at SS, hold +6.2 ps at FF, +16.7 at TT, +31.1 at SS, IR drop 1.436% VDD and 1.257% VSS against 1.8%, power 227.31 mW, no DRC marker |
+| own checks on the ECO databases (`make eco-own-checks`) | all pass (`runs/r25/own_checks.txt`): scan flush through 12 slice and 104 top chains, four-state reset at both levels, flat timing of the top with eight slice netlists (setup +15.2 ps at SS, hold +4.8 ps at FF and +26.3 at SS), IR at 1.25 times the workload's power at every slice position (worst 1.220% VDD at slice 7, 1.143% VSS at slice 0), the top's floorplan check, latency 6 cycles |
+| hand-off views | all 25 written by `make eco-views` (`runs/r25/views_manifest.txt`). Against R16's, by digest: the slice's netlist, timing models, abstract and scan description and the top's abstract and bump picture are the same files; the top's netlist, parasitics, constraints, timing models, scan description and GDS are new; the slice's GDS, parasitics and constraints differ (doc/integration.rst, section "Release 1.2") |
 | models | pass: window protocol 3,226,572 states, pipeline safety 3,420,126, pipeline liveness 76,334 |
+| closing pass | 3 h 8 min from the clean clone to the stop in the top's measurement, both whole sign-offs passed; after commit 73f519f the own checks again (16 min), the views and pictures (5 min); the release runs beside them. With the derivative's build beside it at a low priority throughout |
 
-The table below is R16's, the first release 1.2. Its slice rows stand for
-R24's slice too, whose ECO repeated the same routing rounds and sign-off
-figures; its top rows belong to release 1.1's top layout.
+The table below is R16's, the first release 1.2, whose top was release
+1.1's layout with the ECO slice merged in. Its slice rows stand for R25's
+slice too, whose ECO repeated the same routing rounds and sign-off figures;
+its top rows belong to that merged layout, which R25's replaces.
 
 | figure | release 1.2 target | measured (R16, commit 8ba9297) |
 |---|---|---|
@@ -104,17 +100,19 @@ same figure, except those in the next table.
 
 ### Release 1.1 against release 1.2
 
-| figure | release 1.1 (R14) | release 1.2 (R16) |
+| figure | release 1.1 (R14) | release 1.2 (R25; its slice's figures are R16's too) |
 |---|---|---|
 | FLUSHES counts | flushes of reasons 1 to 7, empty bitmaps too | flushes that queue a builder job |
 | slice cells, routed; cell area | 31,451; 5,329.8 um2 | 31,449; 5,329.6 um2 |
 | slice routed wire (sign-off) | 218,030 um | 218,054 um |
 | slice hold at FF, shift / func | +0.9 / +4.8 ps | +0.8 / +4.8 ps |
 | slice setup at SS, flat setup at SS | +15.2 / +15.2 ps | +15.2 / +15.2 ps |
-| top setup at SS; hold at SS / TT / FF | +98.0; +11.5 / +13.7 / +7.6 ps | the same |
-| flat hold at SS / FF | +11.5 / +4.8 ps | the same |
-| power, slice / top | 27.937 / 227.26 mW | 27.937 / 227.26 mW |
-| own IR at 1.25 x peak | 1.219% VDD, 1.141% VSS | the same |
+| top cells at synthesis; top cell area; top routed wire (sign-off) | 16,862; 4,332.3 um2; 424,855 um | 19,676; 5,063.9 um2; 446,696 um (the top laid out again with the column grant) |
+| top setup at SS; hold at SS / TT / FF | +98.0; +11.5 / +13.7 / +7.6 ps | +122.4; +31.1 / +16.7 / +6.2 ps |
+| top clock slew at TT; signal slew at SS | 51.3; 317.6 ps | 58.7; 276.6 ps |
+| flat hold at SS / FF | +11.5 / +4.8 ps | +26.3 / +4.8 ps |
+| power, slice / top | 27.937 / 227.26 mW | 27.937 / 227.31 mW |
+| own IR at 1.25 x peak | 1.219% VDD, 1.141% VSS | 1.220% VDD, 1.143% VSS |
 | counter paths at SS (`flush_carry[4]`, `event_flush`) | +136.9 / +367.3 ps | +23.4 / +157.4 ps |
 | slice timing model, `agg_data[62]` clock to output at SS | release 1.1's | up to 10.4 ps slower (its net was routed again) |
 | slice synthesis of the RTL (sign-off's `equiv` reference) | 28,953 cells | 29,390 cells |
@@ -122,25 +120,12 @@ same figure, except those in the next table.
 
 ### Open in release 1.2
 
-- Release 1.2 with the column grant is not signed off. R24's top failed
-  sign-off on two slews after its first routed ECO: a clock sink at 63.6
-  ps against 60 ps at TT and a slice ring input at 323.7 ps against 320 ps
-  at SS, both long wires. The routed ECO now splits clock leaves at the
-  largest cell, puts slew buffers halfway along the net and bounds clock
-  sinks at 60 ps at SS (`flow/lib/clock_split.tcl`, `flow/lib/route_eco.tcl`).
-  Its second run mended the ring input and failed the clock slew again
-  (94.1 ps), since its split left the far flop on the old driver; the third
-  run parts the far flops. That run, the top's sign-off, the own checks on the ECO databases,
-  the views and the top's release run are still to run: `make eco-top`,
-  then `make signoff-eco-lro_top`, `make eco-own-checks`, `make eco-views`
-  and `make eco-images`, and `signoff run signoff/lro_top_eco.toml
-  --release --out build/signoff_release/lro_top_eco` (the release runs are
-  not part of `make signoff`).
 - Release 1.1's slice global-route stage (`flow/lib/grt.tcl`) gave another
   database in R24, where it ran beside another build, than alone on the same
   input. The detailed route and every later database came out equal to R14's
   all the same, but the digest check of `eco/release_1_1.md5` can stop a pass
-  that shares the machine. The cause inside the stage is not known.
+  that shares the machine. In R25 the stage ran alone and gave R14's digest.
+  The cause inside the stage is not known.
 - One of the rerouted neighbours drives the output buffer of `agg_data[62]`,
   whose clock-to-output arc in the slice's timing model is up to 10.4 ps
   slower at SS than in release 1.1. The slice's port budget and the top's
@@ -150,8 +135,8 @@ same figure, except those in the next table.
   neighbour in a marker (design review R40).
 - Carried over from release 1.1 (its "Open" list below): the slice's
   shift-mode port hold (now +0.8 ps), one `ring_clk` crossing into the gated
-  shadow tree, and the window count of 16. The top's slew of 317.6 ps against
-  320 ps belongs to release 1.1's top layout, which R24 replaces.
+  shadow tree, and the window count of 16. Release 1.1's top slew of 317.6 ps
+  against 320 ps is gone with its layout: R25's top reads 276.6 ps at most.
 
 ### Building release 1.1 alone
 
@@ -213,7 +198,7 @@ The routed slice, byte-equal in R18 and R22, is in
 | merged top GDS | holds `lro_slice_w32` eight times and no `lro_slice` (`make w32-gds-names`, R18 and R23) |
 | hand-off views | all 25 written by `make w32-views` from R22's slice and R23's top (`runs/r23/views_manifest.txt`) |
 | pass from a clean checkout (R22 and R23) | the slice to its views in 84 min and the top to its GDS in 65 min at twelve to fourteen threads, the top's sign-off in 33 min and the own checks in 24 min, with the slice's sign-off and the views beside them: about 3 h 26 min, over two hours inside a session's six. R18 had projected 4 h 50 min |
-| release 1.2 rebuilt | R24, with the column grant patch (section "Release 1.2"); R20 was cut short when the machine was replaced |
+| release 1.2 rebuilt | R25, with the column grant patch, signed off at both levels (section "Release 1.2"); R20 was cut short when the machine was replaced, and R24's top failed sign-off |
 | CI | a miss against about 20 minutes: the dry run of `.ci/run` on a clean clone of c9f0a9a, with an empty HOME and nothing else running, passed in 1,717 s (28.6 min). Its longest chain is the derivative slice's synthesis (about 9 min), floorplan (5 min), power grid (2 min), placement (8.5 min) and early run (1.7 min), about 27 min from the start, beside the two tops' mutant runs (the derivative top's took 18.5 min). Before the derivative's early runs and floorplan check were added, the dry run of 02e7207 passed in 1,143 s. CI runs the mutants of `lro_slice_eco`, `lro_top_eco`, `lro_slice_w32` and `lro_top_w32`; release 1.1's `lro_slice` and `lro_top` run bench and coverage only (`make bench-slice-mutants` and `make bench-top-mutants` run their mutants) |
 
 `make signoff-w32` runs the derivative's whole pass in one command: both
@@ -226,10 +211,10 @@ R23 ran the same steps from a script, before the target existed.
   coverage, mutants and the early runs of both levels pass with the patch in
   CI, but both levels have not been laid out and signed off again with it:
   the slice is unchanged by the patch, and the top must be laid out again.
-  The derivative slice's build (`make signoff-w32`, six threads) was
-  started again beside R24 and was in its detailed route when this README
-  was written. `signoff/pending` lists the top's `equiv` and `rtl` until
-  then.
+  The derivative's pass (`make signoff-w32`) ran again beside R25: its
+  slice was routed and signed off as before, and its top was being laid out
+  again when this README was written. `signoff/pending` lists the top's
+  `equiv` and `rtl` until then.
 
 - CI takes 28.6 minutes (1,717 s on a quiet machine; CI of the landing at
   29796d1 took 1,965 s), not about 20, since
@@ -240,7 +225,7 @@ R23 ran the same steps from a script, before the target existed.
   60 ps (R23, worst `slice_seg_valid[1]/CLK`; R18 had 14 pins up to 91.4 ps),
   and one of the slice's at 62.6 ps (R18 and R22). The top's routed ECO now
   splits leaves at the largest cell and bounds sinks at 60 ps at SS, as
-  release 1.2's does (R24), which no derivative run has used yet. The top's `levels` waits
+  release 1.2's does (R25, where they passed). The top's `levels` waits
   for the slice's run to pass, and `record` for the closing pass. All are in
   `signoff/pending`.
 - The top's routed ECO routes every net again (30 min at fourteen threads in
