@@ -312,6 +312,21 @@ at the corner given; a dash is a figure that the run did not reach.
      - 0 markers after the routed ECO; sign-off DRC passes, both levels
      - 5,330 / 5,064
      - r25_release_1_2_closing.rst
+   * - R26
+     - 55c9200, 75a7cd4
+     - derivative laid out again from an empty build folder, the top from
+       the patched RTL with the routed ECO's late fixes: slice SIGNOFF OPEN
+       (clocks, as in R22); top SIGNOFF FAIL on one hold endpoint at FF
+       (-2.9 ps, a split clock leaf's flop), clock slew now passing; own
+       checks pass but flat timing, which fails the same hold at FF by 3.1
+       ps; 25 views
+     - +18.4 / +59.4
+     - 0 / 0
+     - slice +4.8 at FF; top -2.9 at FF (sign-off)
+     - none
+     - 0 markers after the routed ECO; sign-off DRC passes, both levels
+     - 7,493 / 5,391
+     - r26_w32_column_grant.rst
 
 The bench runs of the same commit (``signoff run ... --only lock,design,bench,coverage``)
 passed at both levels, with ``bench_accept_pct`` 100 and line and branch coverage
@@ -323,5 +338,7 @@ inputs.
 ``runs/signoff.csv`` holds the main figures of both levels of R14's closing pass
 (release 1.1); of the ECO slice from R15's whole run, which R16's and R25's
 wrote again with the same values; of release 1.2's top from R25's whole run,
-the closing pass of release 1.2 with the column grant. It is written by ``signoff run
+the closing pass of release 1.2 with the column grant; and of both levels
+of the derivative from R26's whole runs, neither of which is a pass. It is
+written by ``signoff run
 signoff/NAME.toml --record``, not by hand. Release 1.0's figures (R12) are in the same file at commit 3a61886.

@@ -35,6 +35,24 @@ lro_slice_eco,setup_slack_ns,0.015237
 lro_slice_eco,synth_cells,29390
 lro_slice_eco,timed_endpoints,32850
 lro_slice_eco,wire_length_um,218054
+lro_slice_w32,bench_accept_pct,100
+lro_slice_w32,bench_cycles,18466
+lro_slice_w32,bench_latency_cycles,25
+lro_slice_w32,bench_offer_cycles,4096
+lro_slice_w32,bench_stream_stall_cycles,32
+lro_slice_w32,cell_area_um2,7492.59
+lro_slice_w32,core_area_um2,18375.7
+lro_slice_w32,die_area_um2,18426.3
+lro_slice_w32,excepted_endpoints,984
+lro_slice_w32,exceptions,13
+lro_slice_w32,hold_slack_ns,0.004794
+lro_slice_w32,max_delays_ns,1.25
+lro_slice_w32,period_ns,1.25
+lro_slice_w32,power_mw,37.5275
+lro_slice_w32,setup_slack_ns,0.018385
+lro_slice_w32,synth_cells,39379
+lro_slice_w32,timed_endpoints,46867
+lro_slice_w32,wire_length_um,356493
 lro_top,bench_accept_pct,100
 lro_top,bench_cycles,18466
 lro_top,bench_latency_cycles,25
@@ -71,3 +89,21 @@ lro_top_eco,setup_slack_ns,0.122444
 lro_top_eco,synth_cells,19676
 lro_top_eco,timed_endpoints,33294
 lro_top_eco,wire_length_um,446696
+lro_top_w32,bench_accept_pct,100
+lro_top_w32,bench_cycles,18466
+lro_top_w32,bench_latency_cycles,25
+lro_top_w32,bench_offer_cycles,4096
+lro_top_w32,bench_stream_stall_cycles,32
+lro_top_w32,cell_area_um2,5390.81
+lro_top_w32,core_area_um2,173028
+lro_top_w32,die_area_um2,177323
+lro_top_w32,excepted_endpoints,902
+lro_top_w32,exceptions,21
+lro_top_w32,hold_slack_ns,-0.002922
+lro_top_w32,max_delays_ns,1.25
+lro_top_w32,period_ns,1.25
+lro_top_w32,power_mw,304.327
+lro_top_w32,setup_slack_ns,0.05938
+lro_top_w32,synth_cells,19676
+lro_top_w32,timed_endpoints,33310
+lro_top_w32,wire_length_um,545425

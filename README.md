@@ -173,14 +173,16 @@ configurations and the latency check (`make test-w32`), and compares the
 synthesized netlists of release 1.1 and of release 1.2's patched slice with
 their recorded digests (`make synth-digests`).
 
-Status after the pass from a clean checkout (R22 and R23,
-`runs/r22_w32_clean_pass.rst`; the trial and first pass are R17 to R21; layout
-of commit 5597595, documents at the commit that adds R23's figures here):
+Status after R26 (`runs/r26_w32_column_grant.rst`), which laid both levels
+out again from an empty build folder at commit 55c9200, the top from the
+patched RTL with the column grant; R22 and R23 (`runs/r22_w32_clean_pass.rst`)
+were the pass before it, and the trial and first pass are R17 to R21. Figures
+of rows marked R26 are R26's; documents at the commit that adds them here:
 
-![Routed derivative top of run R23: eight lro_slice_w32 in two rows along the spine, signal wires only](runs/images/r23_lro_top_w32_routed.png)
+![Routed derivative top of run R26, with the column grant: eight lro_slice_w32 in two rows along the spine, signal wires only](runs/images/r26_lro_top_w32_routed.png)
 
-The picture is the derivative's routed top of R23 with its signal wires only.
-The routed slice, byte-equal in R18 and R22, is in
+The picture is the derivative's routed top of R26 with its signal wires only.
+The routed slice, whose figures R18, R22 and R26 share, is in
 `runs/images/r18_lro_slice_w32_routed.png`.
 
 | item | status |
@@ -191,12 +193,12 @@ The routed slice, byte-equal in R18 and R22, is in
 | RTL freeze and outlines | declared (section "RTL freeze") |
 | function checks (`make test-w32`) | both configurations pass bench (12 runs), coverage and mutants (slice 28 of 30 and 19 of 20, top 26 of 30 and 18 of 20); latency 6 cycles |
 | slice through views (R22, equal to R18) | 42,826 cells, 60.66% utilization, setup +18.4 ps at SS, hold +4.8 ps at FF in sign-off, no DRC marker |
-| slice whole sign-off (R22) | 26 checks pass; `clocks` is open on one clock pin at 62.6 ps against 60 ps at TT, and `record` has no row yet; both in `signoff/pending` |
-| top through GDS (R23) | setup +70.3 ps, hold +8.0 ps in the flow's final timing; the routed ECO added 78 hold and 64 slew buffers, resized one clock leaf, and routed the whole top again with no marker; two port buffers took their SLVT twins |
-| top whole sign-off (R23) | 28 checks pass, DRC, LVS, IR, power, slack and electrical among them; `clocks` (23 clock pins up to 97.8 ps against 60 ps at TT), `levels` (the slice's run is no pass) and `record` are open on their rows in `signoff/pending`. R22's top, whose ECO judged hold at FF alone, failed hold at SS by 23.7 ps, and the ECO judges both corners again |
-| own checks (R23) | all pass: scan flush through 13 slice and 112 top chains, four-state reset at both levels, latency 6 cycles, the top's floorplan check, IR at 1.25 times the workload's power at every slice position (worst 1.358% VDD at slice 5, 1.387% VSS at slice 2), and flat timing of the top with all eight slice netlists in both modes (setup +18.4 ps at SS, hold +5.0 ps at FF), which closes R18's shift-mode miss of 0.8 ps |
-| merged top GDS | holds `lro_slice_w32` eight times and no `lro_slice` (`make w32-gds-names`, R18 and R23) |
-| hand-off views | all 25 written by `make w32-views` from R22's slice and R23's top (`runs/r23/views_manifest.txt`) |
+| slice whole sign-off (R22, R26) | SIGNOFF OPEN, 26 checks pass; `clocks` is open on one clock pin at 62.6 ps against 60 ps at TT, in `signoff/pending`. R26's run wrote the slice's rows of `runs/signoff.csv` |
+| top through GDS (R26) | from the patched RTL with the column grant: 19,676 cells at synthesis, 21.0% utilization routed; the routed ECO added 113 hold and 33 slew buffers, split seven BUFx24 clock leaves so that each far sink sits beside a copy of its driver, and routed the whole top again to 0 markers |
+| top whole sign-off (R26) | SIGNOFF FAIL, 27 checks pass, DRC, LVS, IR (1.537% VDD, 1.570% VSS), power (304.33 mW), equiv, rtl and electrical among them (`runs/r26/lro_top_w32_signoff.txt`). Clock slew now passes, 41.1 ps at most at TT against R23's 97.8 ps, so `clocks` failed only on its stale row in `signoff/pending`, which is taken out. `slack` failed on hold at FF, -2.9 ps at one scan hop from `slice_seg_valid[5]`, whose clock leaf the routed ECO split after judging hold; the row is in `signoff/pending`. `levels` is open, since the slice's run is no pass. Setup +59.4 ps at SS |
+| own checks (R26) | scan flush through 13 slice and 112 top chains, four-state reset at both levels, latency 6 cycles, the top's floorplan check, the merged GDS's names and IR at 1.25 times the workload's power at every slice position (worst 1.358% VDD at slice 5, 1.388% VSS at slice 2) pass (`runs/r26/own_checks.txt`). Flat timing of the top with all eight slice netlists fails hold at FF by 3.1 ps in both modes, at the endpoint of the sign-off miss (setup +18.4 ps at SS) |
+| merged top GDS | holds `lro_slice_w32` eight times and no `lro_slice` (`make w32-gds-names`, R18, R23 and R26) |
+| hand-off views | all 25 written by `make w32-views` from R26's slice and top (`runs/r26/views_manifest.txt`). Against R23's, by digest: the slice's netlist, timing models, abstract and scan description and the top's abstract and bump picture are the same files; the top's other views are new; the slice's GDS, parasitics and constraints differ, as release 1.2's did between builds |
 | pass from a clean checkout (R22 and R23) | the slice to its views in 84 min and the top to its GDS in 65 min at twelve to fourteen threads, the top's sign-off in 33 min and the own checks in 24 min, with the slice's sign-off and the views beside them: about 3 h 26 min, over two hours inside a session's six. R18 had projected 4 h 50 min |
 | release 1.2 rebuilt | R25, with the column grant patch, signed off at both levels (section "Release 1.2"); R20 was cut short when the machine was replaced, and R24's top failed sign-off |
 | CI | a miss against about 20 minutes: the dry run of `.ci/run` on a clean clone of c9f0a9a, with an empty HOME and nothing else running, passed in 1,717 s (28.6 min). Its longest chain is the derivative slice's synthesis (about 9 min), floorplan (5 min), power grid (2 min), placement (8.5 min) and early run (1.7 min), about 27 min from the start, beside the two tops' mutant runs (the derivative top's took 18.5 min). Before the derivative's early runs and floorplan check were added, the dry run of 02e7207 passed in 1,143 s. CI runs the mutants of `lro_slice_eco`, `lro_top_eco`, `lro_slice_w32` and `lro_top_w32`; release 1.1's `lro_slice` and `lro_top` run bench and coverage only (`make bench-slice-mutants` and `make bench-top-mutants` run their mutants) |
@@ -207,29 +209,26 @@ R23 ran the same steps from a script, before the target existed.
 
 ### Open in release 2.0
 
-- The derivative's layout predates the column grant patch. Its RTL, bench,
-  coverage, mutants and the early runs of both levels pass with the patch in
-  CI, but both levels have not been laid out and signed off again with it:
-  the slice is unchanged by the patch, and the top must be laid out again.
-  The derivative's pass (`make signoff-w32`) ran again beside R25: its
-  slice was routed and signed off as before, and its top was being laid out
-  again when this README was written. `signoff/pending` lists the top's
-  `equiv` and `rtl` until then.
+- The derivative's top is not signed off. R26 laid it out again with the
+  column grant and the routed ECO's late fixes: clock slew now passes, and
+  the top's sign-off fails on one hold endpoint at FF (-2.9 ps, a scan hop
+  from `slice_seg_valid[5]`). The routed ECO plans its hold buffers before
+  it splits clock leaves, and the split gave that flop an earlier clock.
+  The mend is to judge hold after the splits, or to hold split sinks' hops
+  to a larger margin; neither is written or run yet. `signoff/pending`
+  lists the miss.
 
 - CI takes 28.6 minutes (1,717 s on a quiet machine; CI of the landing at
   29796d1 took 1,965 s), not about 20, since
   the derivative slice's synthesis and placement, which its early run and
   floorplan check need, take 27 minutes on five threads beside the mutant
   runs. CI runs them all the same.
-- Clock slew at TT: 23 of the top's clock pins read up to 97.8 ps against
-  60 ps (R23, worst `slice_seg_valid[1]/CLK`; R18 had 14 pins up to 91.4 ps),
-  and one of the slice's at 62.6 ps (R18 and R22). The top's routed ECO now
-  splits leaves at the largest cell and bounds sinks at 60 ps at SS, as
-  release 1.2's does (R25, where they passed). The top's `levels` waits
-  for the slice's run to pass, and `record` for the closing pass. All are in
-  `signoff/pending`.
+- Clock slew at TT: one of the slice's clock pins reads 62.6 ps against 60
+  ps (R18, R22 and R26). The top's `levels` waits for the slice's run to
+  pass. Both are in `signoff/pending`. The top's clock slew passes since R26
+  (41.1 ps at most).
 - The top's routed ECO routes every net again (30 min at fourteen threads in
-  R23). The pass from a clean checkout fits a session with over two hours to
+  R23, 27 min in R26). The pass from a clean checkout fits a session with over two hours to
   spare, so this is not cut further yet.
 - The derivative's outline is not yet among the locked limits, and its
   closure to SIGNOFF PASS follows that.
