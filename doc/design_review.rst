@@ -478,8 +478,9 @@ not been run is marked as such.
        and the recorded digests are taken against.
      - medium
      - The derivative is built from a copy in ``build/w32/src``, which holds
-       the frozen RTL with ``eco/flushes/rtl.patch`` and ``w32/rtl.patch``
-       applied, and ``rtl/`` is not changed for it.
+       the frozen RTL with ``eco/flushes/rtl.patch``,
+       ``eco/column_grant/rtl.patch`` and ``w32/rtl.patch`` applied, and
+       ``rtl/`` is not changed for it.
      - ``make synth-digests`` in CI (release 1.1's synthesized netlists of
        both levels against ``eco/release_1_1.md5``, release 1.2's patched
        slice against ``eco/release_1_2_synth.md5``)

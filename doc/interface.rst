@@ -918,8 +918,8 @@ Output merge chain
 * The column grant counts every captured beat in a balance between its two
   slices. At an aggregate end it passes to the waiting slice when that slice
   has had no more beats than the owner, and a slice that stops requesting
-  loses what it was owed. The shares of two backlogged slices differ by
-  about one maximum aggregate plus the beats in flight.
+  loses what it was owed. The shares of two backlogged slices differ by at
+  most 20 beats (section "DMA output").
 * The order between slices is free. The beats of one slice keep their order.
 
 Ring and registers

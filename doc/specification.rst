@@ -1283,14 +1283,16 @@ Sources
 
 The released RTL, bench and cases are not changed for the derivative. Make
 builds it from a copy in ``build/w32/src``, which holds the frozen RTL with
-release 1.2's patch (``eco/flushes/rtl.patch``) and the derivative's patch
+release 1.2's patches (``eco/flushes/rtl.patch``,
+``eco/column_grant/rtl.patch``) and the derivative's patch
 (``w32/rtl.patch``) applied in that order. The derivative's patch sets the
 package values ``NUM_WINDOWS`` and ``SLICE_SCAN_CHAINS``, renames the slice
 module, and adapts the copy of the latency check to that name. A change of
 the derivative's RTL, a timing fix included, would go into its own patch and
-not into ``rtl/``, because release 1.2's patch and the recorded netlist
+not into ``rtl/``, because release 1.2's patches and the recorded netlist
 digests are taken against the frozen RTL. The derivative's RTL is
-frozen at commit f08c292 with no timing fix.
+frozen at commit f08c292 with no timing fix, and changed since only by
+release 1.2's column grant.
 
 Sizes at 32 windows
 -------------------
